@@ -1,0 +1,26 @@
+// Error-sum register file wrapper
+
+module dpd_rf_64x64 (
+  input  logic        clk,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata
+);
+
+  // Both ports run on one clock, so the pass can read and write in the same cycle.
+  fakeregfile_64x64 u_rf (
+    .rclk      (clk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata),
+    .wclk      (clk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
