@@ -151,9 +151,10 @@ any gaps, across swaps, and after either reset. For symbol j of the stream
 where a(j) is the level of symbol j, c(k) are the active taps and T the active
 table. Rounding is to nearest, with ties away from zero. S(j) is exact.
 
-After a core reset every lane sends 0x80. The first six ``dac_valid`` cycles
-after the reset ends still carry 0x80, and the seventh carries the codes of the
-second word taken after the reset, whose whole symbol window arrived after it.
+After a core reset every lane sends 0x80. The ``dac_valid`` cycles that echo
+the first six words taken after the reset ends still carry 0x80, and the one
+that echoes the seventh carries the codes of the second word taken after the
+reset, whose whole symbol window arrived after it.
 A word whose ``sym_valid`` is sampled in the first three ``core_clk`` cycles
 after ``core_rst_n`` rises may or may not be counted as the first word. While
 the core is in reset, ``dac_code`` is 0x80 in every lane from the third
@@ -504,11 +505,16 @@ core reset began ends with ERROR. A core-side access whose address phase
 comes 4 ``fabric_clk`` cycles or more after ``core_rst_n`` rises is carried
 out; one that comes earlier may get ERROR.
 
-While the fabric domain is in reset, HREADYOUT is low. A transfer whose address
-phase was accepted during the reset, or whose data phase had begun when the
-reset started, ends with ERROR after the reset. A write in flight at the core
-when a fabric reset starts may or may not take effect. A transfer whose
-address phase comes after the reset ends is served normally.
+The fabric logic leaves reset at the second ``fabric_clk`` edge after
+``fabric_rst_n`` rises, when its synchronizer releases, and HREADYOUT rises
+after that edge. While the fabric logic is in reset, HREADYOUT is low. A
+transfer whose address phase was accepted during the reset (up to and
+including that second edge), or whose data phase had begun when the reset
+started, ends with ERROR after the reset. If ``fabric_rst_n`` rises within the
+synchronizer's setup window, the release comes one edge later. A write in
+flight at the core when a fabric reset starts may or may not take effect. A
+transfer whose address phase comes after the reset ends, from the first edge
+at which HREADYOUT is high, is served normally.
 
 Scan
 ----
