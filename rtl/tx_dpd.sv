@@ -1,7 +1,7 @@
 // Transmit pre-distortion lane
 
 module tx_dpd #(
-  parameter int TAPS = 7
+  parameter int TAPS = 5
 ) (
   input  logic         core_clk,
   input  logic         fabric_clk,
