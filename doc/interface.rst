@@ -506,15 +506,15 @@ comes 4 ``fabric_clk`` cycles or more after ``core_rst_n`` rises is carried
 out; one that comes earlier may get ERROR.
 
 The fabric logic leaves reset at the second ``fabric_clk`` edge after
-``fabric_rst_n`` rises, when its synchronizer releases, and HREADYOUT rises
-after that edge. While the fabric logic is in reset, HREADYOUT is low. A
+``fabric_rst_n`` rises, when its synchronizer releases, and HREADYOUT is
+high again after the third edge. While the fabric logic is in reset, HREADYOUT is low. A
 transfer whose address phase was accepted during the reset (up to and
 including that second edge), or whose data phase had begun when the reset
 started, ends with ERROR after the reset. If ``fabric_rst_n`` rises within the
 synchronizer's setup window, the release comes one edge later. A write in
 flight at the core when a fabric reset starts may or may not take effect. A
-transfer whose address phase comes after the reset ends, from the first edge
-at which HREADYOUT is high, is served normally.
+transfer whose address phase comes after the reset ends, from the third edge
+after ``fabric_rst_n`` rises, is served normally.
 
 Scan
 ----

@@ -195,9 +195,13 @@ module dpd_capture (
   end
 
   // Assemble four samples per row
+  // Write each slot with a constant base, because Yosys turns a variable-base part select into a
+  // negative-base select that simulates as zero.
   always_ff @(posedge clk) begin
-    if (obs_take) begin
-      obs_data[16*obs_count[1:0] +: 16] <= {{6{obs_sample_q[9]}}, obs_sample_q};
+    for (int slot = 0; slot < 4; slot++) begin
+      if (obs_take && obs_count[1:0] == 2'(slot)) begin
+        obs_data[16*slot +: 16] <= {{6{obs_sample_q[9]}}, obs_sample_q};
+      end
     end
   end
 

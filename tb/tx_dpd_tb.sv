@@ -71,6 +71,7 @@ module tx_dpd_tb;
   localparam int TRAFFIC_LINE = 1;
   localparam int TRAFFIC_FULL = 2;
   localparam int TRAFFIC_GAPS = 3;
+  localparam int TRAFFIC_ALTERNATE = 4;
   localparam int SYMBOLS_RANDOM = 0;
   localparam int SYMBOLS_FIXED = 1;
   localparam int SYMBOLS_EXTREME = 2;
@@ -207,6 +208,9 @@ module tx_dpd_tb;
 
   // Monitor settings
   bit monitor_on;
+  bit monitor_late;
+  bit held_sample;
+  int held_word;
   int monitor_delay;
   int monitor_lag;
   int monitor_gain;
@@ -260,11 +264,17 @@ module tx_dpd_tb;
   logic [31:0] model_scratch;
   int pass_count;
   int max_pass_cycles;
+  logic [31:0] last_visited [2];
+  bit watch_visited;
 
   // Decide whether a word goes out
   function automatic bit next_valid();
     case (traffic_mode)
       TRAFFIC_FULL: return 1'b1;
+      TRAFFIC_ALTERNATE: begin
+        line_accumulator = 1 - line_accumulator;
+        return line_accumulator[0];
+      end
       TRAFFIC_LINE: begin
         line_accumulator += 425;
         if (line_accumulator >= 512) begin
@@ -376,6 +386,7 @@ module tx_dpd_tb;
     model_obs_delay = 5;
     model_adapt_shift = 32'h0804;
     foreach (model_ref[c]) model_ref[c] = 0;
+    last_visited = '{0, 0};
     zero = new();
     epoch_coefs.push_back(zero);
     epoch_first_word.push_back(0);
@@ -548,6 +559,10 @@ module tx_dpd_tb;
   always @(negedge core_clk) begin
     bit valid;
     int index;
+    bit sample;
+    int sample_word;
+    bit next_held;
+    int next_word;
     core_cycles++;
 
     // Check dac_valid against sym_valid two cycles back
@@ -591,9 +606,21 @@ module tx_dpd_tb;
     end
 
     // Return the monitor sample of the word that went out monitor_delay words earlier
-    if (valid && monitor_on && index - monitor_delay >= 4) begin
+    sample = valid && monitor_on && index - monitor_delay >= 4;
+    sample_word = index - monitor_delay;
+
+    // Hold the sample one cycle in the late monitor, so it lands between words
+    if (monitor_late) begin
+      next_held = sample;
+      next_word = sample_word;
+      sample = held_sample;
+      sample_word = held_word;
+      held_sample = next_held;
+      held_word = next_word;
+    end
+    if (sample) begin
       obs_valid = 1'b1;
-      obs_sample = 10'(monitor_sample(index - monitor_delay));
+      obs_sample = 10'(monitor_sample(sample_word));
     end else begin
       obs_valid = 1'b0;
       obs_sample = 10'($urandom());
@@ -757,18 +784,41 @@ module tx_dpd_tb;
   ahb_transfer pass_transfer;
   pass_result expected_pass;
 
-  // Fabric reset edges, for the HREADYOUT check
+  // Fabric edges in and after a fabric reset, for the HREADYOUT checks
   int fabric_reset_edges;
+  int fabric_held_edges;
+  int fabric_rise_edges;
+  int fabric_ready_edge;
 
   always @(posedge fabric_clk) begin
-    if (!fabric_rst_n) fabric_reset_edges++;
-    else fabric_reset_edges = 0;
+    if (!fabric_rst_n) begin
+      fabric_reset_edges++;
+      fabric_rise_edges = 0;
+    end else begin
+      fabric_reset_edges = 0;
+      fabric_rise_edges++;
+    end
   end
 
-  // Hold HREADYOUT low in fabric reset once the reset has passed its synchronizer
+  always @(posedge fabric_rst_n) begin
+    fabric_held_edges = fabric_reset_edges;
+    fabric_ready_edge = 0;
+  end
+
+  // Hold HREADYOUT low in fabric reset and at the two edges that release it
+  // HREADYOUT comes from flops, so its value at a falling edge is the one the next rising edge samples.
   always @(negedge fabric_clk) begin
     if (!fabric_rst_n && fabric_reset_edges >= 3 && ahb_hreadyout !== 1'b0) fail("HREADYOUT is high during fabric reset");
+    if (fabric_rst_n && fabric_held_edges >= 3 && fabric_rise_edges < 2 && ahb_hreadyout !== 1'b0) begin
+      fail($sformatf("HREADYOUT is high at edge %0d after fabric_rst_n rises", fabric_rise_edges + 1));
+    end
+    if (fabric_rst_n && fabric_ready_edge == 0 && ahb_hreadyout === 1'b1) fabric_ready_edge = fabric_rise_edges + 1;
   end
+
+  // Rising fabric edge, counted from the last rise of fabric_rst_n, at which a transfer was accepted
+  function automatic int fabric_edge_of(real time_ns);
+    return int'($ceil((time_ns - fabric_rise_time) / fabric_period - 0.001));
+  endfunction
 
   // Check the rounding and saturation of the model itself
   function automatic void model_self_test();
@@ -1197,6 +1247,17 @@ module tx_dpd_tb;
         check_response(t, OKAY, "status poll");
         if (t.error || t.rdata[STATUS_PASS_BUSY]) begin
           last_busy = t.address_time;
+
+          // Hold VISITED to the last pass or this one while it runs
+          if (watch_visited) begin
+            for (int h = 0; h < 2; h++) begin
+              read_reg(h ? REG_VISITED_HIGH : REG_VISITED_LOW, value, OKAY);
+              if (value !== last_visited[h] && value !== expected_pass.visited_word(h)) begin
+                fail($sformatf("VISITED_%s reads 0x%08h during a pass, neither the last pass (0x%08h) nor this one (0x%08h)", h ? "HI" : "LO", value,
+                               last_visited[h], expected_pass.visited_word(h)));
+              end
+            end
+          end
         end else begin
           first_idle_end = t.end_time;
           break;
@@ -1213,6 +1274,7 @@ module tx_dpd_tb;
       check_reg(REG_PEAK, 32'(expected_pass.peak), "PEAK");
       check_reg(REG_VISITED_LOW, expected_pass.visited_word(0), "VISITED_LO");
       check_reg(REG_VISITED_HIGH, expected_pass.visited_word(1), "VISITED_HI");
+      for (int h = 0; h < 2; h++) last_visited[h] = expected_pass.visited_word(h);
       check_bank(0, expected_pass.updated, "shadow bank after the pass");
       banks.load_shadow(expected_pass.updated);
 
@@ -1294,6 +1356,12 @@ module tx_dpd_tb;
     // Wait until core-side accesses are carried out again
     static task settle_core();
       wait_until(core_rise_time + 4.0 * fabric_period);
+      @(posedge fabric_clk);
+    endtask
+
+    // Wait for the third fabric edge after the rise, so the next address phase is at the fourth or later
+    static task settle_fabric();
+      wait_until(fabric_rise_time + 2.0 * fabric_period);
       @(posedge fabric_clk);
     endtask
 
@@ -1433,10 +1501,19 @@ module tx_dpd_tb;
       end
     endfunction
 
+    // An address phase at the first two edges after the rise is still in the reset, the third may be
     static function void fabric_rule(ahb_transfer t, real fall, real rise, output bit okay_allowed, output bit error_allowed);
-      if (t.address_time >= rise) begin
+      int edge_number;
+      edge_number = int'($ceil((t.address_time - rise) / fabric_period - 0.001));
+      if (t.address_time >= rise && edge_number >= 4) begin
         okay_allowed = 1;
         error_allowed = 0;
+      end else if (t.address_time >= rise && edge_number == 3) begin
+        okay_allowed = 1;
+        error_allowed = 1;
+      end else if (t.address_time >= rise) begin
+        okay_allowed = 0;
+        error_allowed = 1;
       end else if (t.end_time <= fall + 3.0 * fabric_period) begin
         okay_allowed = 1;
         error_allowed = 1;
@@ -1513,7 +1590,7 @@ module tx_dpd_tb;
 
       // Read the register back once the port is free again
       if (kind & RESET_CORE) settle_core();
-      wait_until(rise + fabric_period);
+      if (kind & RESET_FABRIC) settle_fabric();
       read_reg(REG_SHADOW_TAP + 4, value, OKAY);
       if (kind & RESET_CORE) begin
         if (value !== 0) fail($sformatf("shadow tap 1 reads 0x%08h after core reset", value));
@@ -1834,6 +1911,13 @@ module tx_dpd_tb;
         read_status(status);
         if (!status[STATUS_PASS_BUSY]) fail("pass ended at an ABORT");
       end
+      pass_finish(0);
+
+      // Newest block aborted, so PASS takes block 1 at the phase of its own trigger
+      note("pass on block 1 after block 0 was retriggered and aborted, with OBS_PHASE moved on");
+      check_blocks("after the aborted retrigger");
+      set_observation(27, 5, 30);
+      pass_start(second_block, tracker.pass_block());
       pass_finish(0);
 
       // Stale after one swap
@@ -2188,7 +2272,7 @@ module tx_dpd_tb;
       check_traffic_after("after the mid-traffic core reset", 1);
       wait_words(300);
 
-      // Fill with a bank swapped in old_value the first word
+      // Fill with a bank swapped before the first word
       note("core reset with the words stopped, bank ready before traffic");
       traffic_mode = TRAFFIC_IDLE;
       wait_core(10);
@@ -2214,7 +2298,7 @@ module tx_dpd_tb;
 
       // Reset in each phase of a host transfer
       note("core reset across each phase of a core-side transfer");
-      check_alive("old_value the sweep");
+      check_alive("before the sweep");
       for (int n = 0; n < 44; n++) begin
         offset = -8.0 + real'(n) + 0.3;
         reset_across_transfer(RESET_CORE, offset, 20.0, n % 2);
@@ -2232,7 +2316,12 @@ module tx_dpd_tb;
       ahb_transfer early;
       ahb_transfer late;
       ahb_transfer write;
+      ahb_transfer probe;
       logic [31:0] value;
+      logic [31:0] expected;
+      int edge_number;
+      bit served;
+      real offset;
       logic [31:0] old_ref;
       logic [31:0] new_ref;
       deadline = 80000.0;
@@ -2266,7 +2355,7 @@ module tx_dpd_tb;
       await(early);
       if (!early.accepted || early.address_time < fabric_fall_time || early.address_time > fabric_rise_time) fail("bench did not place an address phase inside the fabric reset");
       check_response(early, ERROR, "transfer accepted in fabric reset");
-      if (early.end_time < fabric_rise_time) fail("transfer accepted in fabric reset ended old_value the reset did");
+      if (early.end_time < fabric_rise_time) fail("transfer accepted in fabric reset ended before the reset did");
       check_reg(REG_SCRATCH, 0, "SCRATCH after fabric reset");
       check_reg(REG_OBS_PHASE, 5, "OBS_PHASE after fabric reset");
       for (int c = 0; c < 4; c++) check_reg(REG_REF + 16'(4 * c), 32'(model_ref[c]), "REF after fabric reset");
@@ -2278,7 +2367,7 @@ module tx_dpd_tb;
       pass_start(block, 0);
       note("fabric reset during a pass");
       reset_pulse(RESET_FABRIC, 24.0);
-      wait_until(fabric_rise_time + fabric_period);
+      settle_fabric();
       pass_finish(1);
 
       // Write in its data phase when the reset starts
@@ -2297,13 +2386,13 @@ module tx_dpd_tb;
       await(write);
       if (write.end_time - write.address_time < 2.0 * fabric_period) fail("bench placed the reset after the write had ended");
       check_response(write, ERROR, "write in its data phase at fabric reset");
-      if (write.end_time < fabric_rise_time) fail("write in its data phase ended old_value the fabric reset did");
+      if (write.end_time < fabric_rise_time) fail("write in its data phase ended before the fabric reset did");
       read_reg(REG_REF + 16'h0008, value, OKAY);
       if (value !== old_ref && value !== new_ref) fail($sformatf("REF(2) reads 0x%08h after the reset, neither old nor new", value));
       model_ref[2] = signed_field(value, 10);
 
       // Access in the first cycle after the reset ends
-      note("fabric reset, then an access in the first cycle after it");
+      note("fabric reset, then an access at the first edge with HREADYOUT high");
       @(posedge fabric_clk);
       #(0.3);
       fabric_rst_n = 1'b0;
@@ -2312,14 +2401,67 @@ module tx_dpd_tb;
       #(0.7);
       fabric_rst_n = 1'b1;
       fabric_rise_time = $realtime;
+      do begin
+        @(posedge fabric_clk);
+        #(0.1);
+      end while (ahb_hreadyout !== 1'b1 && fabric_rise_edges < 8);
       late = make(REG_ID, 0, 0, 3'd2);
       ahb_queue.push_back(late);
       await(late);
-      if (late.address_time - fabric_rise_time > fabric_period) fail("bench missed the first cycle after the fabric reset");
-      check_response(late, OKAY, "read in the first cycle after fabric reset");
-      if (late.rdata !== 32'h4450_0100 + 32'(tap_count)) fail($sformatf("ID in the first cycle after fabric reset reads 0x%08h", late.rdata));
+      if (fabric_ready_edge < 3 || fabric_ready_edge > 4) fail($sformatf("HREADYOUT is first high at edge %0d after fabric_rst_n rises, expected edge 3 or 4", fabric_ready_edge));
+      if (fabric_edge_of(late.address_time) != fabric_ready_edge) fail("bench missed the first edge with HREADYOUT high after the fabric reset");
+      check_response(late, OKAY, "read at the first edge with HREADYOUT high after fabric reset");
+      if (late.rdata !== 32'h4450_0100 + 32'(tap_count)) fail($sformatf("ID at the first edge with HREADYOUT high after fabric reset reads 0x%08h", late.rdata));
+      note($sformatf("HREADYOUT first high at edge %0d after the rise, ID read there got %s", fabric_ready_edge, late.error ? "ERROR" : "OKAY"));
       check_reg(REG_OBS_DELAY, 5, "OBS_DELAY after fabric reset");
+
+      // One access at each of the first edges after a fabric reset
+      note("fabric reset, then one access at each of edges 1 to 5 after the rise");
+      for (int n = 0; n < 15; n++) begin
+        edge_number = 1 + n / 3;
+        @(posedge fabric_clk);
+        reset_pulse(RESET_FABRIC, 20.0);
+        model_scratch = 0;
+        repeat (edge_number - 1) @(posedge fabric_clk);
+        case (n % 3)
+          0: begin
+            probe = make(REG_ID, 0, 0, 3'd2);
+            expected = 32'h4450_0100 + 32'(tap_count);
+          end
+          1: begin
+            probe = make(REG_OBS_DELAY, 0, 0, 3'd2);
+            expected = 5;
+          end
+          default: begin
+            expected = $urandom();
+            probe = make(REG_SCRATCH, 1, expected, 3'd2);
+          end
+        endcase
+        ahb_queue.push_back(probe);
+        await(probe);
+        if (fabric_edge_of(probe.address_time) != edge_number) fail($sformatf("bench placed the address phase at edge %0d, not %0d", fabric_edge_of(probe.address_time), edge_number));
+        served = (edge_number >= 4) || (fabric_ready_edge != 0 && fabric_ready_edge <= edge_number);
+        if (edge_number <= 2) check_response(probe, ERROR, $sformatf("access at edge %0d after fabric reset", edge_number));
+        if (served) check_response(probe, OKAY, $sformatf("access at edge %0d after fabric reset", edge_number));
+        if (!probe.error && !probe.write && probe.rdata !== expected) fail($sformatf("read of 0x%04h at edge %0d after fabric reset gave 0x%08h, expected 0x%08h", probe.address, edge_number, probe.rdata, expected));
+        if (probe.write) begin
+          settle_fabric();
+          read_reg(REG_SCRATCH, value, OKAY);
+          if (!probe.error && value !== expected) fail($sformatf("SCRATCH reads 0x%08h after a write at edge %0d, expected 0x%08h", value, edge_number, expected));
+          if (probe.error && value !== expected && value !== 0) fail($sformatf("SCRATCH reads 0x%08h after a refused write at edge %0d", value, edge_number));
+          model_scratch = value;
+        end
+        note($sformatf("access to 0x%04h at edge %0d after fabric reset got %s, HREADYOUT first high at edge %0d", probe.address, edge_number, probe.error ? "ERROR" : "OKAY", fabric_ready_edge));
+      end
       check_alive("after fabric reset");
+
+      // Fabric reset across each nanosecond of a core-side transfer
+      note("fabric reset across each phase of a core-side transfer");
+      for (int n = 0; n < 32; n++) begin
+        offset = -12.0 + 0.5 * real'(n) + 0.2;
+        reset_across_transfer(RESET_FABRIC, offset, 20.0, n % 2);
+        check_alive($sformatf("after the fabric reset at %0.1f ns", offset));
+      end
       swap_bank(OKAY, 0);
       wait_words(500);
       traffic_mode = TRAFFIC_IDLE;
@@ -2336,7 +2478,7 @@ module tx_dpd_tb;
       fractions = '{0.3, 1.4, 2.6, 3.7};
       kinds = '{RESET_CORE, RESET_FABRIC, RESET_BOTH};
       start_nominal(TRAFFIC_LINE);
-      check_alive("old_value the resets");
+      check_alive("before the resets");
 
       // Each reset in each cycle of a transfer
       foreach (kinds[k]) begin
@@ -2359,6 +2501,7 @@ module tx_dpd_tb;
         end
       join
       settle_core();
+      settle_fabric();
       check_alive("after overlapping resets");
       check_traffic_after("after overlapping resets", 0);
       fork
@@ -2369,6 +2512,7 @@ module tx_dpd_tb;
         end
       join
       settle_core();
+      settle_fabric();
       check_alive("after resets in the other order");
       check_traffic_after("after resets in the other order", 0);
 
@@ -2389,15 +2533,22 @@ module tx_dpd_tb;
 
       // Fabric reset during a pass leaves it running
       note("16 ns fabric reset during a pass");
-      check_traffic_after("old_value the pass", 0);
+      check_traffic_after("before the pass", 0);
       capture_start(0, 1);
       capture_wait();
       capture_model(block, 0);
       pass_start(block, 1);
       reset_pulse(RESET_FABRIC, 16.0);
-      wait_until(fabric_rise_time + fabric_period);
+      settle_fabric();
       pass_finish(0);
       wait_words(200);
+
+      // Core reset after a pass clears its results
+      note("16 ns core reset after a pass");
+      reset_pulse(RESET_CORE, 16.0);
+      settle_core();
+      check_core_reset_values();
+      check_traffic_after("after the core reset that followed a pass", 0);
       traffic_mode = TRAFFIC_IDLE;
     endtask
 
@@ -2439,6 +2590,21 @@ module tx_dpd_tb;
       pass_finish(0);
       swap_bank(OKAY, 0);
       wait_words(1000);
+
+      // Capture with every sample one cycle behind its word, so it arrives between words
+      note("capture with a word every other cycle and the samples in between");
+      traffic_mode = TRAFFIC_ALTERNATE;
+      monitor_late = 1;
+      set_observation(20, 6, 6);
+      wait_words(100);
+      capture_start(0, tracker.choose(0, 0));
+      capture_wait();
+      capture_model(block, 1);
+      pass_start(block, capture_index);
+      if (expected_pass.lag != monitor_lag) fail($sformatf("model finds lag %0d, the monitor delays by %0d", expected_pass.lag, monitor_lag));
+      watch_visited = 1;
+      pass_finish(1);
+      watch_visited = 0;
       traffic_mode = TRAFFIC_IDLE;
     endtask
 
@@ -2475,6 +2641,10 @@ module tx_dpd_tb;
     burst_left = 0;
     gap_left = 0;
     monitor_on = 0;
+    monitor_late = 0;
+    held_sample = 0;
+    held_word = 0;
+    watch_visited = 0;
     monitor_delay = 5;
     monitor_lag = 0;
     monitor_gain = 40;
