@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/tx_dpd_func.sdc",
-      "constraints/tx_dpd_shift.sdc"
+      "constraints/tx_dpd_func.sdc"
     ]
   },
   "goal": {

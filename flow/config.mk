@@ -1,0 +1,83 @@
+# tx_dpd flow settings
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+export PLATFORM = asap7
+export DESIGN_NAME = tx_dpd
+export DESIGN_NICKNAME = tx_dpd
+
+# Sources, in the order that design.json lists them
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export SDC_FILE = $(PROJECT_DIR)/constraints/tx_dpd_func.sdc
+export TX_DPD_SDC = $(SDC_FILE)
+
+# Macros
+MACRO_NAMES = fakeram_256x64 fakeram7_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS += $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS += $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# Corners
+export CORNER = WC
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
+# Synthesis
+# LVT comes first, so flops, ties and hold buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Floorplan
+# The die is 1.5:1 with west and east the short edges. Synthesis gives 10,689 um2 of cells with
+# every flop as a scan flop, and the macros take 3,765 um2, so a core of 524 rows by 3,950 sites
+# starts at 48%.
+export DIE_AREA = 0 0 215.46 143.64
+export CORE_AREA = 1.08 1.08 214.38 142.56
+export TX_DPD_LANE_SPAN = 75
+export TX_DPD_SRAM_CHANNEL = 10
+export FOOTPRINT_TCL = $(FLOW_DIR)/pin_place.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+
+# Placement
+# Spread the cells close to the starting utilization, so the lanes reach both edges
+export PLACE_DENSITY = 0.52
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_scan_enable.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_legalize.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Clock tree
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Rebuild a stage when its own hook changes
+STAGE_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(STAGE_DIR)/1_1_yosys_canonicalize.rtlil: $(PROJECT_DIR)/design.json $(SYNTH_CANONICALIZE_TCL)
+$(STAGE_DIR)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/vt_setup.tcl $(wildcard $(FLOW_DIR)/scan_swap.tcl)
+$(STAGE_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
+$(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
+$(STAGE_DIR)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
+$(STAGE_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/vt_setup.tcl $(LAYER_PARASITICS_FILE)
+$(STAGE_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)

@@ -1,0 +1,55 @@
+# SRAM clock pins and timing repair after the tree
+
+set block [ord::get_db_block]
+
+# Hang each SRAM clock pin on the nearest buffer of the register tree
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[lindex [$inst getITerms] end] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  foreach load [$net getITerms] {
+    if {[regexp {^(SDF|DFF)} [[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+      lassign [$inst getLocation] x y
+      lappend leaves [list $x $y $net]
+      break
+    }
+  }
+}
+foreach entry $::sram_clock_pins {
+  lassign $entry name pin_name
+  set iterm [[$block findInst $name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [lindex $leaf 2]
+    }
+  }
+  $iterm connect $best
+  puts [format "SRAM clock %s/%s on %s, %.1f um away" $name $pin_name [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Read the SDC again with the tree built, so that the port delays count from the mean clock
+# arrival at the registers
+set ::clock_tree_built 1
+read_sdc $::env(TX_DPD_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+# Repair setup and hold and legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
