@@ -68,3 +68,8 @@ check-floorplan-fault:
 
 early:
 	signoff run signoff/tx_dpd.toml --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(THREADS)
+
+# Placed timing of the shift mode at the slow corner
+timing-shift:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/mode_timing.tcl RUN_LOG_NAME_STEM=timing_shift \
+		TIMING_SDC=$(CURDIR)/constraints/tx_dpd_shift.sdc
