@@ -16,7 +16,7 @@ ORFS = env OMP_NUM_THREADS=$(THREADS) $(MAKE) --no-print-directory -C $(FLOW_HOM
 
 RESULTS = $(WORK_HOME)/results/asap7/tx_dpd/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts check-floorplan images clean_flow
+.PHONY: synth floorplan place cts check-floorplan clean_flow
 
 synth:
 	$(ORFS) synth
@@ -33,11 +33,6 @@ cts:
 # Hold the placed design to the floorplan and scan targets
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
-
-# Save pictures of the placed design
-images:
-	env QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(RESULTS)/3_place.odb IMAGE_DIR=$(WORK_HOME)/images \
-		openroad -gui -no_init -threads $(THREADS) $(CURDIR)/flow/images.tcl
 
 clean_flow:
 	rm -rf $(WORK_HOME)/results/asap7/tx_dpd/$(FLOW_VARIANT) $(WORK_HOME)/logs/asap7/tx_dpd/$(FLOW_VARIANT) \
@@ -73,3 +68,11 @@ early:
 timing-shift:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/mode_timing.tcl RUN_LOG_NAME_STEM=timing_shift \
 		TIMING_SDC=$(CURDIR)/constraints/tx_dpd_shift.sdc
+
+# Draw doc/tx_dpd_place.png from the placed database
+PYTHON_EXE ?= python3
+picture:
+	env PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt \
+		openroad -no_init -exit flow/picture_dump.tcl
+	env PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt PICTURE_PNG=$(CURDIR)/doc/tx_dpd_place.png \
+		$(PYTHON_EXE) flow/layout_picture.py

@@ -17,6 +17,9 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $::env(REPORTS_DIR)/3_grid_$net.rpt
 }
 
+# Join the repair buffers to the supplies
+global_connect
+
 # Hold the Vt mix after repair
 source [file join $flow_dir vt_setup.tcl]
 vt_setup_sequential

@@ -9,9 +9,9 @@ was sent and what the monitor ADC saw, a pass engine aligns the two and
 adapts the coefficients into a shadow bank, and an AHB-Lite slave on
 `fabric_clk` programs it all. The module places the block eight times.
 
-![Placement of tx_dpd, run place-1](doc/tx_dpd_place.png)
+![Placement of tx_dpd, run place-2](doc/tx_dpd_place.png)
 
-The picture shows run place-1: the macros in dark grey along the north edge,
+The picture shows run place-2: the macros in dark grey along the north edge,
 the lane groups in blue, green, purple and cyan, the broadcast copies in pink,
 the coefficient banks in orange, the pass engine in olive and the other logic
 in light grey. Only flops carry a unit's colour.
@@ -29,12 +29,12 @@ routing or GDS exists yet, so every layout, timing and deck check of
 | Adaptation pass | at most 4,096 cycles | 1,175 cycles | `make test`, f775f2b | closed |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `make test`, f775f2b | closed |
 | Coverage | 90% lines and branches | 99.0% lines, 98.3% branches | `make test`, f775f2b | closed |
-| Placed cells | about 50,000 (estimate) | 76,159 | place-1 | over the estimate, see runs/first_synthesis.rst |
-| Starting utilization | 48% | 48% | place-1 | closed |
-| Outline | 1.5:1, west and east short | 215.46 by 143.64 um | place-1 | set, not yet frozen |
-| Placed setup slack, func, SS | no worse than -50 ps | +62 ps | place-1 | closed |
-| Placed setup slack, shift, SS | no worse than -50 ps | +440 ps | place-1 | closed |
-| SLVT share | at most 35% of cells | 8.9% | place-1 | closed |
+| Placed cells | about 50,000 (estimate) | 76,363 | place-2 | over the estimate, see runs/first_synthesis.rst |
+| Starting utilization | 48% | 48% | place-2 | closed |
+| Outline | 1.5:1, west and east short | 215.46 by 143.64 um | place-2 | set, not yet frozen |
+| Placed setup slack, func, SS | no worse than -50 ps | +70 ps | place-2 | closed |
+| Placed setup slack, shift, SS | no worse than -50 ps | +483 ps | place-2 | closed |
+| SLVT share | at most 35% of cells | 9.2% | place-2 | closed |
 | Setup and hold after routing | 0 ps at SS and FF | not run | | open |
 | Static IR drop | within 3% per rail | not run | | open |
 | DRC and LVS | clean | not run | | open |
@@ -63,6 +63,7 @@ repository.
 | `make check-floorplan` | The floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make timing-shift` | Placed timing of the shift mode |
+| `make picture` | Draws doc/tx_dpd_place.png, the picture above, from the placed database |
 | `make ci` | What CI runs: all of the above, in about an hour |
 
 Make build/ a link to a folder outside the checkout if you want the results
