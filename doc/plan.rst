@@ -15,8 +15,8 @@ swap. The host reaches everything over an AHB-Lite slave on ``fabric_clk`` at
 
 The ports, registers, colliding requests and resets are specified in the
 interface specification and are not repeated here. Figures marked as
-estimates are plan values. They are replaced by the records of the first
-synthesis and placement, and none of them has been measured yet.
+estimates are plan values. The measured figures are in the run records,
+and the outline below is set from the first synthesis.
 
 =================== ================ ====== ==============================================
 Unit                Module           Clock  Job
@@ -381,9 +381,20 @@ That gives about 10,500 flops, which become SDFHx1 cells of 0.3645 um2. About
    at 48%         12,192 / 0.48    = 25,400 um2
    at 1.5:1       sqrt(1.5 * 25,400) = 195.2 um by 130.1 um
 
-The die is planned at 195 by 130 um. This is an estimate, and the outline is
-set from the cell area by type in the first synthesis record and then fixed at
-RTL freeze, when it joins the specification's limits.
+The die was planned at 195 by 130 um. The first synthesis at TAPS = 5 gave
+79,271 cells and 9,956 um2 of cell area, so the outline is set from that
+record instead:
+
+.. code-block:: text
+
+   cells as scan flops                10,679 um2
+   macros                              3,765 um2
+   at 48%       14,444 / 0.48     = 30,100 um2
+   at 1.5:1     sqrt(1.5 * 30,100) = 212.5 um by 141.7 um
+
+The die is 215.46 by 143.64 um, with the core 1.08 um inside it, so that the
+core holds a whole number of rows and sites at 48%. It is fixed at RTL
+freeze, when it joins the specification's limits.
 
 Macro placement
 ~~~~~~~~~~~~~~~
