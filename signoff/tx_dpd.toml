@@ -35,3 +35,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan and global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain by dpd_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_channel.request", "u_host_channel.acknowledge", "u_core_reset_sync.rst"]
+reason = "the four-phase request and acknowledge, and the core reset seen by the fabric side, each through dpd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_channel.request_addr", "u_host_channel.request_write", "u_host_channel.request_strb",
+        "u_host_channel.request_wdata", "u_host_channel.response_rdata", "u_host_channel.response_err"]
+reason = "request fields are held while the request is high and response fields while the acknowledge is high"
