@@ -48,3 +48,13 @@ after repair. The next run of the flow applies it. The picture in
 doc/tx_dpd_place.png is drawn from this database: the four lane groups now
 lie in rows from north to south in the east half, the input flops at the
 west edge, and the banks and broadcast copies west of the lanes.
+
+Clean rebuild
+-------------
+
+``.ci/run`` on a fresh clone of commit 9c3b895, with four threads, rebuilt the
+design from synthesis to placement in about 40 minutes and gave the same
+figures: 76,363 cells, +70.0 ps worst setup slack, SLVT 9.2%. With
+``global_connect`` in the placement hook, ``make check-place`` passed every
+check there, as did the floorplan check, its failure on the broken copy,
+``signoff --early`` and the function checks (6 passed, 0 failed).

@@ -64,7 +64,7 @@ repository.
 | `make early` | `signoff run --early` on the placed database |
 | `make timing-shift` | Placed timing of the shift mode |
 | `make picture` | Draws doc/tx_dpd_place.png, the picture above, from the placed database |
-| `make ci` | What CI runs: all of the above, in about an hour |
+| `make ci` | What CI runs: the test command, the flow through placement and the three placed checks, in about 45 minutes on four threads |
 
 Make build/ a link to a folder outside the checkout if you want the results
 kept apart. tx_dpd is one flat level, so there is no hierarchy to time flat.
