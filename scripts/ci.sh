@@ -2,7 +2,7 @@
 # Continuous integration steps
 set -u
 cd "$(dirname "$0")/.."
-threads="${CI_THREADS:-6}"
+threads="${CI_THREADS:-4}"
 results=build/flow/results/asap7/tx_dpd/base
 passed=0
 failed=0
@@ -25,8 +25,7 @@ step() {
 
 # Start the function checks beside the flow
 echo "ci: running function checks in the background"
-signoff run signoff/tx_dpd.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j "$threads" \
-  > build/ci/function.log 2>&1 &
+make test THREADS="$threads" > build/ci/function.log 2>&1 &
 function_job=$!
 
 # Run the flow through placement
