@@ -35,7 +35,7 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Floorplan
-# The die is 1.5:1 with west and east the short edges. Synthesis gives 10,689 um2 of cells with
+# The die is 1.5:1 with west and east the short edges. Synthesis gives 10,679 um2 of cells with
 # every flop as a scan flop, and the macros take 3,765 um2, so a core of 524 rows by 3,950 sites
 # starts at 48%.
 export DIE_AREA = 0 0 215.46 143.64
@@ -69,12 +69,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
+# Signals stay within M1 to M7. Routing starts on M2, as the platform sets, because M1 holds the
+# cell pins and the rails.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Rebuild a stage when its own hook changes
 STAGE_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
-$(STAGE_DIR)/1_1_yosys_canonicalize.rtlil: $(PROJECT_DIR)/design.json $(SYNTH_CANONICALIZE_TCL)
+$(STAGE_DIR)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
 $(STAGE_DIR)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/vt_setup.tcl $(wildcard $(FLOW_DIR)/scan_swap.tcl)
 $(STAGE_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(wildcard $(FLOW_DIR)/scan_stitch.tcl)

@@ -8,14 +8,17 @@ foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
     continue
   }
-  set net [[lindex [$inst getITerms] end] getNet]
+  set net NULL
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       set net [$iterm getNet]
     }
   }
+  if {$net eq "NULL"} {
+    continue
+  }
   foreach load [$net getITerms] {
-    if {[regexp {^(SDF|DFF)} [[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+    if {[regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
       lassign [$inst getLocation] x y
       lappend leaves [list $x $y $net]
       break
@@ -35,6 +38,9 @@ foreach entry $::sram_clock_pins {
       set best [lindex $leaf 2]
     }
   }
+  if {$best eq ""} {
+    error "no register-tree buffer found for $name/$pin_name"
+  }
   $iterm connect $best
   puts [format "SRAM clock %s/%s on %s, %.1f um away" $name $pin_name [$best getName] [expr {$best_distance / 1000.0}]]
 }
@@ -46,10 +52,12 @@ read_sdc $::env(TX_DPD_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
-# Repair setup and hold and legalize
+# Repair slew and load on the tree's new loads, then setup and hold, and legalize
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -16,6 +16,7 @@ synth-2   synthesis  5     --      --      --         --        --        9,956 
 synth-3   synthesis  9     --      --      --         --        --        11,860       first_synthesis.rst
 place-1   placement  5     +62     0       -9 (idl)   n/r       not run   14,412 (48%) place_1.rst
 place-2   placement  5     +70     0       -6 (idl)   0.19      not run   14,420 (48%) place_2.rst
+cts-1     clock tree 5     +36.5   n/r     +10.2      --        not run   49% util     cts_1.rst
 ========= ========== ===== ======= ======= ========== ========= ========= ============ ===================
 
 Area at synthesis is standard-cell area without the macros. Area at
