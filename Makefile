@@ -16,7 +16,7 @@ ORFS = env OMP_NUM_THREADS=$(THREADS) $(MAKE) --no-print-directory -C $(FLOW_HOM
 
 RESULTS = $(WORK_HOME)/results/asap7/tx_dpd/$(FLOW_VARIANT)
 
-.PHONY: synth floorplan place cts check-floorplan clean_flow
+.PHONY: synth floorplan place cts grt route finish check-floorplan clean_flow
 
 synth:
 	$(ORFS) synth
@@ -29,6 +29,15 @@ place:
 
 cts:
 	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+finish:
+	$(ORFS) finish
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan:
@@ -76,3 +85,80 @@ picture:
 		openroad -no_init -exit flow/picture_dump.tcl
 	env PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt PICTURE_PNG=$(CURDIR)/doc/tx_dpd_place.png \
 		$(PYTHON_EXE) flow/layout_picture.py
+
+# Physical report: outline, utilization, Vt mix, clock skew and slew at every corner and mode
+PHYSICAL_ODB ?= $(RESULTS)/6_final.odb
+PHYSICAL_SPEF ?= $(wildcard $(basename $(PHYSICAL_ODB)).spef)
+PHYSICAL_JOBS ?= 2
+PHYSICAL_REPORT = env FLOW_HOME=$(FLOW_HOME) PHYSICAL_JOBS=$(PHYSICAL_JOBS) PHYSICAL_SPEF=$(PHYSICAL_SPEF) \
+	openroad -no_splash -exit $(CURDIR)/scripts/physical_report.tcl
+PHYSICAL_FAULT ?= $(CURDIR)/build/ci/physical_fault
+
+.PHONY: physical-report physical-report-fault scan-sim scan-sim-fault reset-sim reset-sim-fault
+
+physical-report:
+	env PHYSICAL_ODB=$(PHYSICAL_ODB) PHYSICAL_OUT=$(CURDIR)/build/physrep $(PHYSICAL_REPORT)
+
+# The physical report must fail every check on a broken copy of the database, and the outline
+# check must hold a 1 nm die error and refuse 2 nm
+physical-report-fault:
+	mkdir -p $(PHYSICAL_FAULT)
+	env FLOW_HOME=$(FLOW_HOME) BREAK_SOURCE=$(PHYSICAL_ODB) BREAK_TARGET=$(PHYSICAL_FAULT)/broken.odb \
+		openroad -no_splash -exit -threads 1 tests/faults/break_physical.tcl
+	! env PHYSICAL_ODB=$(PHYSICAL_FAULT)/broken.odb PHYSICAL_OUT=$(PHYSICAL_FAULT) $(PHYSICAL_REPORT) \
+		> $(PHYSICAL_FAULT)/report.out 2>&1
+	grep -E "^check die_outline +FAIL" $(PHYSICAL_FAULT)/report.out
+	grep -E "^check utilization +FAIL" $(PHYSICAL_FAULT)/report.out
+	grep -E "^check vt_mix +FAIL" $(PHYSICAL_FAULT)/report.out
+	test $$(grep -cE "^check clock_skew (SS|TT|FF) (func|shift) (core|fabric)_clk +FAIL  skew" $(PHYSICAL_FAULT)/report.out) -eq 12
+	test $$(grep -cE "^check clock_slew TT (func|shift) +FAIL  largest" $(PHYSICAL_FAULT)/report.out) -eq 2
+	for nanometres in 1 2; do \
+		env BREAK_SOURCE=$(PHYSICAL_ODB) BREAK_TARGET=$(PHYSICAL_FAULT)/nudged_$$nanometres.odb BREAK_DIE_NM=$$nanometres \
+			openroad -no_splash -exit -threads 1 tests/faults/nudge_die.tcl || exit 1; \
+		env PHYSICAL_ODB=$(PHYSICAL_FAULT)/nudged_$$nanometres.odb openroad -no_splash -exit -threads 1 \
+			scripts/physical_layout.tcl > $(PHYSICAL_FAULT)/nudged_$$nanometres.out 2>&1 || true; \
+	done
+	grep -E "^check die_outline +PASS" $(PHYSICAL_FAULT)/nudged_1.out
+	grep -E "^check die_outline +FAIL" $(PHYSICAL_FAULT)/nudged_2.out
+
+# Gate-level scan shift and reset simulations on the final netlist
+GATESIM_FAULT ?= $(CURDIR)/build/ci/gatesim_fault
+
+scan-sim:
+	scripts/scan_shift_sim --variant $(FLOW_VARIANT) --odb $(RESULTS)/6_final.odb
+
+reset-sim:
+	scripts/reset_xsim --variant $(FLOW_VARIANT) --odb $(RESULTS)/6_final.odb
+
+# The scan simulation must fail on a chain with one flop skipped
+scan-sim-fault:
+	mkdir -p $(GATESIM_FAULT)
+	env BREAK_SOURCE=$(RESULTS)/6_final.odb BREAK_CHAINS=$(RESULTS)/scan_chains.txt \
+		BREAK_TARGET=$(GATESIM_FAULT)/broken_chain.v openroad -no_splash -threads 2 -exit tests/faults/break_scan_chain.tcl
+	! scripts/scan_shift_sim --variant $(FLOW_VARIANT) --netlist $(GATESIM_FAULT)/broken_chain.v \
+		--work $(GATESIM_FAULT)/scan > $(GATESIM_FAULT)/scan.out 2>&1
+	grep -E "FAIL: 1 of 16 chains" $(GATESIM_FAULT)/scan.out
+
+# The reset simulation must fail once the host state flops lose their reset
+reset-sim-fault:
+	mkdir -p $(GATESIM_FAULT)
+	env BREAK_SOURCE=$(RESULTS)/6_final.odb BREAK_TARGET=$(GATESIM_FAULT)/broken_reset.v \
+		openroad -no_splash -threads 2 -exit tests/faults/break_reset.tcl
+	! scripts/reset_xsim --variant $(FLOW_VARIANT) --netlist $(GATESIM_FAULT)/broken_reset.v \
+		--work $(GATESIM_FAULT)/reset > $(GATESIM_FAULT)/reset.out 2>&1
+	grep -E "FAIL: ahb_hreadyout" $(GATESIM_FAULT)/reset.out
+
+# Rebuild the design to GDS, then run sign-off and the project's own checks. Every step runs even
+# when an earlier one fails, and the target fails if any did.
+OWN_CHECKS = check-floorplan physical-report physical-report-fault scan-sim scan-sim-fault reset-sim reset-sim-fault
+
+.PHONY: signoff own-checks
+signoff:
+	$(ORFS) finish
+	mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/tx_dpd.toml -D variant=$(FLOW_VARIANT) -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)

@@ -49,7 +49,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
 
 # Placement
 # Spread the cells close to the starting utilization, so the lanes reach both edges
@@ -63,6 +63,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Keep the leaf clusters small, so no leaf wire is long enough to break the clock-pin slew
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
@@ -73,6 +76,13 @@ export HOLD_SLACK_MARGIN = 15
 # cell pins and the rails.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
+# Final
+# The macros have abstracts only, so their GDS cells stay empty and are listed as such.
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(LAYER_PARASITICS_FILE)
+export SKIP_REPORT_METRICS = 1
 
 # Rebuild a stage when its own hook changes
 STAGE_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)

@@ -25,6 +25,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Give each SRAM clock pin a buffer of its own beside it, fed from the net above the nearest
+# leaf buffer. A bare pin on a leaf 30 to 50 um away saw more than 90 ps of slew at SS.
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set count 0
 foreach entry $::sram_clock_pins {
   lassign $entry name pin_name
   set iterm [[$block findInst $name] findITerm $pin_name]
@@ -41,9 +45,21 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "no register-tree buffer found for $name/$pin_name"
   }
-  $iterm connect $best
-  puts [format "SRAM clock %s/%s on %s, %.1f um away" $name $pin_name [$best getName] [expr {$best_distance / 1000.0}]]
+  set feed [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+  set buffer_name "clkbuf_sram_$count"
+  incr count
+  set buffer [odb::dbInst_create $block $sram_buffer $buffer_name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${buffer_name}_net"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "SRAM clock %s/%s on its own buffer from %s, whose leaf %s is %.1f um away" \
+    $name $pin_name [$feed getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
+global_connect
 
 # Read the SDC again with the tree built, so that the port delays count from the mean clock
 # arrival at the registers

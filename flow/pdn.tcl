@@ -19,9 +19,8 @@ add_pdn_stripe -grid core -layer M9 -width 1.0 -spacing 1.7 -pitch 5.4 -offset 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.12 -max_columns 2
 
-# Join the SRAM pins on M4 to the M9 straps that cross them. M8 carries no straps: it runs
-# parallel to the rails and the SRAM pins, and pdngen cuts the via stacks of every rail and pin
-# of the other net under an M8 strap along its whole length.
+# Join the SRAM pins on M4 to the M9 straps that cross them. The M8 straps are laid after pdngen
+# (flow/pdn_post.tcl).
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} \
   -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.12

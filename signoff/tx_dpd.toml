@@ -2,10 +2,15 @@
 include = "signoff/tx_dpd.limits.toml"
 design = "design.json"
 
+# The flow variant and the database to judge, for a check on an earlier stage (-D stage=4_cts)
+[vars]
+variant = "base"
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/tx_dpd/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tx_dpd/base/6_final.odb"
-gds = "build/flow/results/asap7/tx_dpd/base/6_final.gds"
+synth = "build/flow/results/asap7/tx_dpd/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/tx_dpd/$variant/$stage.odb"
+gds = "build/flow/results/asap7/tx_dpd/$variant/6_final.gds"
 
 # Modes
 [[mode]]
@@ -51,5 +56,11 @@ reason = "the four-phase request and acknowledge, and the core reset seen by the
 [[crossing]]
 scheme = "qualified"
 from = ["u_host_channel.request_addr", "u_host_channel.request_write", "u_host_channel.request_strb",
-        "u_host_channel.request_wdata", "u_host_channel.response_rdata", "u_host_channel.response_err"]
+        "u_host_channel.request_wdata", "u_host_channel.host_rdata", "u_host_channel.response_err"]
 reason = "request fields are held while the request is high and response fields while the acknowledge is high"
+
+# Inputs the host interface does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "every beat is decoded on its own address, so the burst type and SEQ against NONSEQ change nothing, and the block has no protected registers"

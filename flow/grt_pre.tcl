@@ -1,0 +1,118 @@
+# Clock-pin slew repair and global route layer use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer BUFx8_ASAP7_75t_L
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+# Feed each SRAM clock buffer through a new buffer beside the tree buffer that drives it. The
+# long wire to the SRAM then hangs on a net of its own, and the registers on the tree net keep
+# their slew.
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_sram_* [$inst getName]] || [string match clkbuf_sram_feed_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  insert_buffer -buffer_cell $clock_buffer -net [$net getName] -load_pins [list [$inst getName]/A] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_sram_feed_$count -net_name clknet_sram_feed_$count
+  incr count
+}
+puts "Put $count feed buffers in front of the SRAM clock buffers"
+
+# Give the slow sinks of any tree net whose slew at a clock pin passes 62 ps at SS (about 55 ps at
+# TT) buffers of their own, one for each group within 12 um, at the group's centroid. Tree
+# buffers are left where they are, so no subtree moves. Two rounds catch a group that is still
+# slow after the first.
+proc tx_dpd_slow_clock_pins {limit} {
+  set pins {}
+  foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew > $limit} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set limit 62.0
+set span [expr {12.0 * $dbu}]
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set slow_pins [tx_dpd_slow_clock_pins $limit]
+  puts "Round $round: [llength $slow_pins] clock pins above $limit ps at SS"
+  set nets {}
+  foreach pin $slow_pins {
+    lappend nets [get_full_name [get_nets -of_objects $pin]]
+  }
+  foreach net_name [lsort -unique $nets] {
+    set sinks {}
+    foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+      set slew [get_property $pin slew_max_rise]
+      set inst [get_cells -of_objects $pin]
+      if {[string match clkbuf_* [get_full_name $inst]] || $slew <= 0.8 * $limit} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend sinks [list $x $y [get_full_name $pin] $slew]
+    }
+
+    # Group the slow sinks around the slowest one left, within the span on each axis
+    set groups {}
+    set sinks [lsort -real -decreasing -index 3 $sinks]
+    while {[llength $sinks] > 0} {
+      lassign [lindex $sinks 0] x0 y0
+      set group {}
+      set rest {}
+      foreach sink $sinks {
+        lassign $sink x y
+        if {abs($x - $x0) <= $span && abs($y - $y0) <= $span} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      lappend groups $group
+      set sinks $rest
+    }
+
+    foreach group $groups {
+      set slowest 0.0
+      set sum_x 0.0
+      set sum_y 0.0
+      set loads {}
+      foreach sink $group {
+        lassign $sink x y name slew
+        set slowest [expr {max($slowest, $slew)}]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend loads $name
+      }
+      if {$slowest <= 0.8 * $limit} {
+        continue
+      }
+      set centre [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
+      insert_buffer -buffer_cell $clock_buffer -net $net_name -load_pins $loads -location $centre \
+        -buffer_name clkbuf_slew_$count -net_name clknet_slew_$count
+      puts "Gave [llength $loads] sinks of $net_name a buffer of their own"
+      incr count
+    }
+  }
+}
+
+detailed_placement
+global_connect
+estimate_parasitics -placement
+puts "[llength [tx_dpd_slow_clock_pins $limit]] clock pins above $limit ps at SS after repair"
+
+# Derate M2 to M4 more than the platform's 0.25 and M5 to M7 less, so that long nets rise to the
+# upper layers. The first detailed route put 90% of its wire on M2 to M4, left M7 almost empty,
+# and most of its violations were end-of-line and spacing on M2.
+set_global_routing_layer_adjustment M2 0.55
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.35
+set_global_routing_layer_adjustment M5-M7 0.15
