@@ -78,12 +78,13 @@ timing-shift:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/mode_timing.tcl RUN_LOG_NAME_STEM=timing_shift \
 		TIMING_SDC=$(CURDIR)/constraints/tx_dpd_shift.sdc
 
-# Draw doc/tx_dpd_place.png from the placed database
+# Draw doc/tx_dpd_layout.png from the final database
 PYTHON_EXE ?= python3
+PICTURE_ODB ?= $(RESULTS)/6_final.odb
 picture:
-	env PICTURE_ODB=$(RESULTS)/3_place.odb PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt \
+	env PICTURE_ODB=$(PICTURE_ODB) PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt \
 		openroad -no_init -exit flow/picture_dump.tcl
-	env PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt PICTURE_PNG=$(CURDIR)/doc/tx_dpd_place.png \
+	env PICTURE_BOXES=$(WORK_HOME)/picture_boxes.txt PICTURE_PNG=$(CURDIR)/doc/tx_dpd_layout.png \
 		$(PYTHON_EXE) flow/layout_picture.py
 
 # Physical report: outline, utilization, Vt mix, clock skew and slew at every corner and mode

@@ -392,9 +392,11 @@ record instead:
    at 48%       14,444 / 0.48     = 30,100 um2
    at 1.5:1     sqrt(1.5 * 30,100) = 212.5 um by 141.7 um
 
-The die is 215.46 by 143.64 um, with the core 1.08 um inside it, so that the
-core holds a whole number of rows and sites at 48%. It is fixed at RTL
-freeze, when it joins the specification's limits.
+The die is 215.46 by 143.64 um (30,949 um2), with the core 1.08 um inside
+it, 213.30 by 141.48 um, so that the core holds a whole number of rows and
+sites at 48%. This outline is frozen with the RTL at commit f775f2b, and it
+can join the specification's limits as a goal on die area. The final
+utilization in run route-2 was 49.8%.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -448,10 +450,15 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Power uses followpin rails on M1 and M2 and a mesh of M8 and M9 straps, with
-the block pins on M9. Via stacks run from each M9 strap down to every rail
-that it crosses and to the M4 power pins of the macros. No power strap runs
-on M3 to M7, so those layers are left to signals, and via stacks are kept out
-of the pin channels. Signals use M1 to M7 only.
+the block pins on M9. The M9 straps are 1.0 um wide, one of each net every
+5.4 um. Via stacks run from each M9 strap down to every rail that it crosses
+and to the M4 power pins of the macros. The M8 straps are 0.32 um wide, one of
+each net every 5.4 um, and each lies right over a rail of its own net, so it
+joins that rail's via stacks wherever they cross an M9 strap and stays
+0.09 um clear of the other net's stacks 0.27 um away. The M8 straps stop 1 um
+short of every macro. No power strap runs on M3 to M7, so those layers are
+left to signals, and via stacks are kept out of the pin channels. Signals use
+M1 to M7 only.
 
 The static drop must stay within the specification's 3% per rail, with the
 SRAMs at 3.0 mW per 256x64, 2.0 mW per 128x64 and 2.5 mW for the register file,
@@ -459,19 +466,29 @@ SRAMs at 3.0 mW per 256x64, 2.0 mW per 128x64 and 2.5 mW for the register file,
 adds to that of the module grid above it, so the block grid is designed for
 1.5% measured from its own M9 pins, about 10.5 mV of the 21 mV that 3% allows
 at the typical 0.7 V supply, and the integration notes give the measured
-figure. The strap pitch, planned at about 10 um on M9 (estimate), is set from
-the first IR run.
+figure. The first sign-off run (signoff-1) read 1.64% (11.5 mV) on the worse
+rail with straps every 5.4 um. That is within the 3% limit but above the
+block's 1.5% design figure, so the straps need to be denser or wider in the
+next grid (an estimate, since the SRAMs have typical views only).
 
 Clock tree
 ~~~~~~~~~~
 
-Both clocks enter on the south edge, ``core_clk`` at its middle. The trunks and
-branches of both trees are routed on M5 to M7, and only the leaves drop to the
-lower layers. The SRAM clock pins are sinks of the register tree and are
-balanced with the flops. Registers on port paths must lie within 50 ps of the
-mean arrival of their clock over all its registers. The slew at every pin of
-both trees (buffers, gates, muxes and clock pins) is held to 60 ps. The tree is
-built to meet that at SS, so it holds at TT and FF as well.
+Both clocks enter on the south edge, ``core_clk`` at its middle. Clock nets
+are routed on M4 to M7 and estimated as M5 wires before routing. The SRAM
+clock pins are taken off the clock net before the tree is built, so that the
+tree builder does not give them an early tree of their own, and each is then
+driven by a buffer of its own beside the pin, fed from the net above the
+nearest leaf of the register tree. Registers on port paths must lie within
+50 ps of the mean arrival of their clock over all its registers. The slew at
+every register and macro clock pin is held to 60 ps at TT. Before global
+routing, any clock pin above 62 ps at SS (about 55 ps at TT) gets a buffer of
+its own with its neighbours within 12 um.
+
+The tree builder puts the clock gates on a tree of their own with less
+insertion delay than the flops, so a gate's clock arrives about 230 ps before
+the flops' at SS and its enable path has that much less time. This is
+accepted while the enable paths still meet setup, which they did in cts-2.
 
 Timing budget
 ~~~~~~~~~~~~~

@@ -5,8 +5,9 @@ Each row is one run of the flow on the full design. Slack is the worst setup
 slack at the slow corner (SS, 0.63 V, 100 C) with 5% derate and 30 ps of
 uncertainty. Before the clock tree the clocks are ideal and wires are
 estimated from placement, and the hold figure then means little. Overflow is
-that of global placement (no global route has been run yet). DRC is not
-counted before routing, and n/r marks a figure that was not recorded.
+that of global placement, or of global routing where marked (grt). DRC
+counts the router's markers and is not counted before routing, and n/r marks
+a figure that was not recorded.
 
 ========= ========== ===== ======= ======= ========== ========= ========= ============ ===================
 Run       Stage      TAPS  WNS ps  TNS ps  Hold ps    Overflow  DRC       Area um2     Record
@@ -17,7 +18,15 @@ synth-3   synthesis  9     --      --      --         --        --        11,860
 place-1   placement  5     +62     0       -9 (idl)   n/r       not run   14,412 (48%) place_1.rst
 place-2   placement  5     +70     0       -6 (idl)   0.19      not run   14,420 (48%) place_2.rst
 cts-1     clock tree 5     +36.5   n/r     +10.2      --        not run   49% util     cts_1.rst
+route-1   route      5     n/r     n/r     n/r        0 (grt)   stopped   --           route_1.rst
+cts-2     clock tree 5     +43.1   n/r     +15.0      --        not run   50% util     cts_2.rst
+route-2   GDS        5     +23.0   0       -3.7 (FF)  0 (grt)   1         50% util     route_2.rst
+signoff-1 sign-off   5     +23.0   0       -3.7 (FF)  --        1         11,277       signoff_1.rst
 ========= ========== ===== ======= ======= ========== ========= ========= ============ ===================
 
 Area at synthesis is standard-cell area without the macros. Area at
 placement is the flow's design area, cells and macros, with its utilization.
+
+runs/signoff.csv is generated: ``signoff run signoff/tx_dpd.toml --record``
+writes it from the run's main figures (run signoff-1), and later runs are
+compared with it.

@@ -9,38 +9,44 @@ was sent and what the monitor ADC saw, a pass engine aligns the two and
 adapts the coefficients into a shadow bank, and an AHB-Lite slave on
 `fabric_clk` programs it all. The module places the block eight times.
 
-![Placement of tx_dpd, run place-2](doc/tx_dpd_place.png)
+![Layout of tx_dpd, run route-2](doc/tx_dpd_layout.png)
 
-The picture shows run place-2: the macros in dark grey along the north edge,
-the lane groups in blue, green, purple and cyan, the broadcast copies in pink,
-the coefficient banks in orange, the pass engine in olive and the other logic
-in light grey. Only flops carry a unit's colour.
+The picture shows the final database of run route-2: the macros in dark grey
+along the north edge, the lane groups in blue, green, purple and cyan, the
+broadcast copies in pink, the coefficient banks in orange, the pass engine in
+olive and the other logic in light grey. Only flops carry a unit's colour.
 
 ## Status
 
-The design is placed at 1.0 GHz and is **not signed off**. No clock tree,
-routing or GDS exists yet, so every layout, timing and deck check of
-`signoff` is open (signoff/pending).
+The design is routed to GDS at 1.0 GHz and is **not signed off**. The first
+whole `signoff run` (runs/signoff_1.rst) ended SIGNOFF OPEN: every check that
+failed is listed with its figure in signoff/pending.
 
-| Target | Specification | Measured | Run, commit | State |
+| Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput | 32 symbols per valid cycle | 32 in every bench run | `make test`, f775f2b | closed |
-| Latency | constant, at most 9 words | 5 words in every run | `make test`, f775f2b | closed |
-| Adaptation pass | at most 4,096 cycles | 1,175 cycles | `make test`, f775f2b | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `make test`, f775f2b | closed |
-| Coverage | 90% lines and branches | 99.0% lines, 98.3% branches | `make test`, f775f2b | closed |
-| Placed cells | about 50,000 (estimate) | 76,363 | place-2 | over the estimate, see runs/first_synthesis.rst |
-| Starting utilization | 48% | 48% | place-2 | closed |
-| Outline | 1.5:1, west and east short | 215.46 by 143.64 um | place-2 | set, not yet frozen |
-| Placed setup slack, func, SS | no worse than -50 ps | +70 ps | place-2 | closed |
-| Placed setup slack, shift, SS | no worse than -50 ps | +483 ps | place-2 | closed |
-| SLVT share | at most 35% of cells | 9.2% | place-2 | closed |
-| Setup and hold after routing | 0 ps at SS and FF | not run | | open |
-| Static IR drop | within 3% per rail | not run | | open |
-| DRC and LVS | clean | not run | | open |
+| Throughput | 32 symbols per valid cycle | 32 in every bench run | signoff-1 | closed |
+| Latency | constant, at most 9 words | 5 words in every run | signoff-1 | closed |
+| Adaptation pass | at most 4,096 cycles | 1,175 cycles | signoff-1 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | signoff-1 | closed |
+| Coverage | 90% lines and branches | 99.0% lines, 98.3% branches, no exclusions | signoff-1 | closed |
+| Gate simulation | bench on both netlists | 20 of 20 | signoff-1 | closed |
+| Equivalence and RTL match | final netlist against synthesis and RTL | passed (scan_en = 0) | signoff-1 | closed |
+| Placed cells | about 50,000 (estimate), at most 100,000 | 82,785 (71,474 logic) | signoff-1 | over the estimate, see runs/first_synthesis.rst |
+| Outline | 1.5:1, west and east short | 215.46 by 143.64 um | route-2 | frozen |
+| Utilization | 48% at the start | 49.8% final | route-2 | closed |
+| Setup slack, every mode and corner | 0 ps | +23.0 ps (func, SS) | signoff-1 | closed |
+| Hold slack, every mode and corner | 0 ps | -3.7 ps at FF, one scan input | signoff-1 | open |
+| Slew limit (320 ps) | no pin over | 40 pins at SS, up to 346 ps | signoff-1 | open |
+| Port registers near the mean arrival | within 50 ps | +49.5 ps at SS, +36.1 at TT | route-2 | closed |
+| Clock-pin slew at TT | 60 ps | 48.5 ps | route-2 | closed |
+| Routing | no marker | 1 spacing marker on M4 | signoff-1 | open |
+| DRC | clean | M5.W.3 and M7.W.2 in the grid's via stacks | signoff-1 | open |
+| LVS | clean | passed | signoff-1 | closed |
+| Power | from the workload at 1.0 GHz | 73.9 mW at TT | signoff-1 | estimate (typical SRAM views) |
+| Static IR drop | within 3% per rail | 1.64% (11.5 mV), above the block's 1.5% design figure | signoff-1 | estimate (typical SRAM views) |
 
-The figures from `make test` come from `signoff run --only lock,design,bench,coverage,mutants`.
-The runs and their records are in runs/.
+The runs and their records are in runs/. signoff/pending lists what is open,
+each with its figure and cause.
 
 ## Documents
 
@@ -51,20 +57,34 @@ The runs and their records are in runs/.
 ## Using the repository
 
 You need the installed tools: OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD,
-Yosys with read_slang, Verilator, Icarus Verilog, KLayout and the sign-off
+Yosys with read_slang, Verilator, Icarus Verilog 13, KLayout and the sign-off
 command `signoff`, which is the project's sign-off and is not part of this
-repository.
+repository. Only SIGNOFF PASS from it counts as signed off.
 
 | Command | What it does |
 |---|---|
 | `make test` | The test command: lock, design, bench, coverage and mutants in `signoff` |
-| `make synth`, `make floorplan`, `make place` | The flow stages, in build/flow |
-| `make check-place` | Constraints, legal placement, macros and supplies of the placed design |
-| `make check-floorplan` | The floorplan and scan targets on the placed design |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow stages, in build/flow |
+| `make signoff` | Rebuilds the design to GDS, runs the whole `signoff run` and every own check below |
+| `make check-place`, `make check-floorplan` | Constraints, legality, supplies, floorplan and scan targets of the placed design |
+| `make physical-report` | Die outline, utilization, Vt mix, port-register arrival and clock-pin slew at SS, TT and FF in func and shift |
+| `make scan-sim` | Shifts 128 random bits through all 16 scan chains of the final netlist in Icarus |
+| `make reset-sim` | Four-state simulation of both resets: no control output stays unknown |
+| `make *-fault` | Shows each own check failing on a broken input (floorplan, physical report, scan, reset) |
 | `make early` | `signoff run --early` on the placed database |
-| `make timing-shift` | Placed timing of the shift mode |
-| `make picture` | Draws doc/tx_dpd_place.png, the picture above, from the placed database |
-| `make ci` | What CI runs: the test command, the flow through placement and the three placed checks, in about 45 minutes on four threads |
+| `make picture` | Draws doc/tx_dpd_layout.png from the final database |
+| `make ci` | What CI runs: the test command, the flow through placement and the placed checks, in about 45 minutes on four threads |
 
-Make build/ a link to a folder outside the checkout if you want the results
-kept apart. tx_dpd is one flat level, so there is no hierarchy to time flat.
+`make signoff` takes about four hours on 14 threads, most of it detailed
+routing. Make build/ a link to a folder outside the checkout if you want the
+results kept apart. tx_dpd is one flat level, so there is no hierarchy to
+time flat, and no partition has views of its own.
+
+## RTL freeze
+
+The RTL is frozen at commit f775f2b, the last commit that changed rtl/ or
+models/. The first whole sign-off run called for no RTL change: every miss
+is in the layout. From here on an RTL change needs a reason from a report, a
+review or a failing test. The outline is frozen with it: die 215.46 by
+143.64 um (30,948 um2), core 213.30 by 141.48 um, 1.5:1, sized for 48%
+starting utilization.
