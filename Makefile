@@ -67,6 +67,7 @@ check-floorplan-fault:
 	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault \
 		CHECK_ODB=$(CURDIR)/build/ci/broken_place.odb > $(CURDIR)/build/ci/check_floorplan_fault.out 2>&1
 	grep -E "check macro_orient +FAIL" $(CURDIR)/build/ci/check_floorplan_fault.out
+	grep -E "check macro_gap +FAIL" $(CURDIR)/build/ci/check_floorplan_fault.out
 	grep -E "check pin_sides +FAIL" $(CURDIR)/build/ci/check_floorplan_fault.out
 	grep -E "check scan_chains +FAIL" $(CURDIR)/build/ci/check_floorplan_fault.out
 

@@ -42,6 +42,7 @@ export DIE_AREA = 0 0 215.46 143.64
 export CORE_AREA = 1.08 1.08 214.38 142.56
 export TX_DPD_LANE_SPAN = 75
 export TX_DPD_SRAM_CHANNEL = 10
+export TX_DPD_MACRO_GAP = 2
 export FOOTPRINT_TCL = $(FLOW_DIR)/pin_place.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
@@ -58,6 +59,8 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/place_scan_enable.tcl
+# Repair slew to 20% under the limit, since routed slew on wide nets runs above the estimate
+export SLEW_MARGIN = 20
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 

@@ -7,6 +7,7 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set channel $::env(TX_DPD_SRAM_CHANNEL)
+set gap $::env(TX_DPD_MACRO_GAP)
 
 # Find the macros by master, in name order, so block 0 comes before block 1 and even before odd
 proc macros_of {block master} {
@@ -42,13 +43,14 @@ proc place_below {name x top height orientation} {
 }
 
 # Place the transmit pairs at the west end, each even SRAM mirrored to face its odd SRAM
-# across one pin channel, with the two pairs back to back
+# across one pin channel, with the two pairs back to back. Every two macros stay a gap apart,
+# so that no pin wire of one lies on the edge of the other.
 set x $core_left
 foreach {even odd} $transmit {
   place_below $even $x $core_top $transmit_height MY
   set x [expr {$x + $transmit_width + $channel}]
   place_below $odd $x $core_top $transmit_height R0
-  set x [expr {$x + $transmit_width}]
+  set x [expr {$x + $transmit_width + $gap}]
 }
 
 # Stack the observation SRAMs at the east end, facing the mirrored register file across a
@@ -57,18 +59,18 @@ set x [expr {$core_right - $observation_width}]
 set top $core_top
 foreach name $observation {
   place_below $name $x $top $observation_height R0
-  set top [expr {[[[$block findInst $name] getBBox] yMin] / double($dbu)}]
+  set top [expr {[[[$block findInst $name] getBBox] yMin] / double($dbu) - $gap}]
 }
 set x [expr {$x - $channel - $error_sums_width}]
 place_below [lindex $error_sums 0] $x $core_top $error_sums_height MY
 
 # Keep the pin channels half free for the hold buffers of the SRAM inputs
 set channel_bottom [expr {$core_top - $transmit_height}]
-foreach left [list [expr {$core_left + $transmit_width}] [expr {$core_left + 3 * $transmit_width + $channel}]] {
+foreach left [list [expr {$core_left + $transmit_width}] [expr {$core_left + 3 * $transmit_width + $channel + $gap}]] {
   create_blockage -region [list $left $channel_bottom [expr {$left + $channel}] $core_top] -max_density 50
 }
 set left [expr {$core_right - $observation_width - $channel}]
-create_blockage -region [list $left [expr {$core_top - 2 * $observation_height}] [expr {$left + $channel}] $core_top] -max_density 50
+create_blockage -region [list $left [expr {$core_top - 2 * $observation_height - $gap}] [expr {$left + $channel}] $core_top] -max_density 50
 
 # Report the macros
 foreach inst [$block getInsts] {

@@ -223,6 +223,32 @@ check macro_place {
   list [expr {[llength $problems] == 0}] "[llength $macros] macros, [llength $problems] problems [lrange $problems 0 3]"
 }
 
+# Check the gap between every two macros
+check macro_gap {
+  set gap [expr {int(round([setting TX_DPD_MACRO_GAP] * [$block getDbUnitsPerMicron]))}]
+  set narrow {}
+  set closest ""
+  foreach first $macros {
+    foreach second $macros {
+      if {[$first getName] >= [$second getName]} {
+        continue
+      }
+      lassign [corners [$first getBBox]] ax0 ay0 ax1 ay1
+      lassign [corners [$second getBBox]] bx0 by0 bx1 by1
+      set apart [expr {max($bx0 - $ax1, $ax0 - $bx1, $by0 - $ay1, $ay0 - $by1)}]
+      if {$closest eq "" || $apart < $closest} {
+        set closest $apart
+      }
+      if {$apart < $gap} {
+        lappend narrow "[$first getName] and [$second getName] [format %.3f [microns $apart]] um"
+      }
+    }
+  }
+  set detail [format "closest pair %.3f um apart, at least %.3f, %d pairs closer %s" \
+    [microns $closest] [microns $gap] [llength $narrow] [lrange $narrow 0 2]]
+  list [expr {$closest ne "" && [llength $narrow] == 0}] $detail
+}
+
 # Check the keep-out around each macro: no row, or a halo or hard blockage, and no cell in it
 check macro_keepout {
   lassign [setting MACRO_PLACE_HALO] halo_x halo_y

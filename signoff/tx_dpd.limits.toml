@@ -101,3 +101,9 @@ max = 0
 [[goal]]
 figure = "bench_max_adapt_pass_cycles"
 max = 4096
+
+# Outline fixed at RTL freeze: 215.46 x 143.64 um, 1.5:1, west and east short
+[[goal]]
+figure = "die_area_um2"
+min = 30948.0
+max = 30949.5

@@ -13,6 +13,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Drop the upper observation SRAM onto the lower one
+set observation {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+    lappend observation [list [[$inst getBBox] yMin] $inst]
+  }
+}
+lassign [lsort -integer -index 0 $observation] lower upper
+set lower [lindex $lower 1]
+set upper [lindex $upper 1]
+$upper setPlacementStatus PLACED
+$upper setLocation [[$upper getBBox] xMin] [[$lower getBBox] yMax]
+$upper setPlacementStatus LOCKED
+puts "dropped [$upper getName] onto [$lower getName]"
+
 # Move sym_valid to the east edge
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
