@@ -9,6 +9,7 @@ set spef_file [expr {[info exists ::env(PHYSICAL_SPEF)] ? $::env(PHYSICAL_SPEF) 
 set corner [expr {[info exists ::env(PHYSICAL_CORNER)] ? $::env(PHYSICAL_CORNER) : "TT"}]
 set mode [expr {[info exists ::env(PHYSICAL_MODE)] ? $::env(PHYSICAL_MODE) : "func"}]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set constraints_dir [file normalize [expr {[info exists ::env(PHYSICAL_CONSTRAINTS)] ? $::env(PHYSICAL_CONSTRAINTS) : "$root/constraints"}]]
 set library_dir $flow_home/platforms/asap7/lib/NLDM
 set clocks {core_clk fabric_clk}
 set failures 0
@@ -19,6 +20,10 @@ foreach clock $clocks {
 }
 if {$corner eq "TT"} {
   lappend expected "clock_slew $corner $mode"
+}
+set judge_control [expr {$corner in {SS FF}}]
+if {$judge_control} {
+  lappend expected "valid_bank $corner $mode"
 }
 
 proc verdict {name passed detail} {
@@ -182,8 +187,19 @@ if {$spef_file ne ""} {
 # measure only once ::clock_tree_built is set.
 set ::clock_tree_built 1
 cd $root
-if {[catch {read_sdc $root/constraints/tx_dpd_$mode.sdc} message]} {
-  abandon "constraints/tx_dpd_$mode.sdc: $message"
+
+# Record every timing exception as the constraints apply it
+set exceptions {}
+proc record_exception {command operation} {
+  lappend ::exceptions $command
+}
+foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay set_case_analysis} {
+  trace add execution ::sta::$command enter record_exception
+}
+
+set sdc_file $constraints_dir/tx_dpd_$mode.sdc
+if {[catch {read_sdc $sdc_file} message]} {
+  abandon "$sdc_file: $message"
 }
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
@@ -405,6 +421,297 @@ if {$corner eq "TT"} {
     set driver_text [expr {$driver eq "" ? "no driver" : "[get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])"}]
     verdict "clock_slew $scope" [expr {$worst <= 60.0}] [format "largest %.1f ps at %s, driven by %s, %d clock pins above the 60 ps limit" \
       $worst [get_full_name $worst_pin] $driver_text [llength $above]]
+  }
+}
+
+# Return how a path end is checked: single for one cycle, or what keeps it from that
+proc path_kind {end side} {
+  if {[$end is_unconstrained]} {
+    return "untimed"
+  }
+  if {[$end is_path_delay]} {
+    return "max or min delay"
+  }
+  if {![$end is_check] && ![$end is_output_delay]} {
+    return "no check"
+  }
+  set period [[$end target_clk] period]
+  if {$side eq "max"} {
+    set capture [expr {[$end data_required_time] - [$end target_clk_delay] + [$end margin]}]
+    set expected $period
+  } else {
+    set capture [expr {[$end data_required_time] - [$end target_clk_delay] - [$end margin]}]
+    set expected 0.0
+  }
+  if {abs($capture - $expected) > $period / 4} {
+    return [format "captured at %.0f ps, a multicycle" [expr {$capture * 1e12}]]
+  }
+  return single
+}
+
+# Return whether a pin's register sits behind a clock gate held open by a constant SE
+proc behind_held_gate {pin} {
+  if {[$pin is_top_level_port]} {
+    return 0
+  }
+  set clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "lib_pin_name==CLK"]
+  if {$clock_pin eq ""} {
+    set clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "lib_pin_name==clk"]
+  }
+  if {$clock_pin eq ""} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $clock_pin]
+  if {$net eq ""} {
+    return 0
+  }
+  set net_name [get_full_name $net]
+  if {![dict exists $::held_nets $net_name]} {
+    dict set ::held_nets $net_name [held_gate $net]
+  }
+  return [expr {[dict get $::held_nets $net_name] ne ""}]
+}
+
+# Check the paths of the word-valid and bank-select registers
+# In this RTL the swap pulse loads the banks and toggles bank_sel, and reload carries the swap to
+# the broadcast copies, so both count as bank select. Synthesis names the capture copy of the
+# word valid after the port that it drives (cap_valid).
+if {$judge_control} {
+  set name "valid_bank $scope"
+  if {[catch {
+
+    # Find the registers by their RTL names
+    set groups {
+      {word valid}  u_input.g_group.valid_q  {^u_input\.g_group\[[0-3]\]\.valid_q\$}    4
+      {word valid}  u_input.output_valid_q   {^u_input\.output_valid_q\$}               1
+      {word valid}  u_input.capture_valid_q  {^u_input\.(capture_valid_q|cap_valid)\$}  1
+      {bank select} u_coef_bank.bank_sel     {^u_coef_bank\.bank_sel\$}                 1
+      {bank select} u_core_regs.swap         {^u_core_regs\.swap\$}                     1
+      {bank select} u_broadcast.reload       {^u_broadcast\.reload\$}                   1
+    }
+    set found {}
+    foreach cell [all_registers -cells] {
+      set cell_name [string map {\\ {}} [get_full_name $cell]]
+      foreach {role label pattern count} $groups {
+        if {[regexp $pattern $cell_name]} {
+          dict lappend found $label [list $cell_name $cell $role]
+        }
+      }
+    }
+    set control {}
+    set missing {}
+    foreach {role label pattern count} $groups {
+      set entries [expr {[dict exists $found $label] ? [dict get $found $label] : {}}]
+      if {[llength $entries] != $count} {
+        lappend missing "$label ([llength $entries] of $count)"
+      }
+      lappend control {*}$entries
+    }
+    set control [lsort -dictionary -index 0 $control]
+
+    # Check that the word-valid copies are the registers that sym_valid loads
+    set loaded {}
+    foreach pin [get_fanout -from [get_ports sym_valid] -flat -endpoints_only -trace_arcs timing] {
+      if {![$pin is_top_level_port]} {
+        lappend loaded [string map {\\ {}} [get_full_name [$pin instance]]]
+      }
+    }
+    set copies {}
+    foreach entry $control {
+      if {[lindex $entry 2] eq "word valid"} {
+        lappend copies [lindex $entry 0]
+      }
+    }
+    foreach register [lsort -unique $loaded] {
+      if {$register ni $copies} {
+        lappend missing "sym_valid loads $register, which has no word-valid name"
+      }
+    }
+    foreach line $missing {
+      puts "    not found: $line"
+    }
+
+    # Time every path from and into the registers at setup and hold
+    set touching {}
+    set pairs {}
+    set effects {}
+    set untimed_behind 0
+    set total_endpoints 0
+    set total_inputs 0
+    set worst {}
+    foreach entry $control {
+      lassign $entry register cell role
+      dict set touching "Instance [get_full_name $cell]" 1
+      foreach pin [get_pins -of_objects $cell] {
+        dict set touching "Pin [get_full_name $pin]" 1
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          dict set touching "Net [get_full_name $net]" 1
+        }
+        set pin_name [get_property $pin lib_pin_name]
+        if {$pin_name ne "SE" && [sta::pin_sim_logic_value $pin] in {0 1}} {
+          lappend effects "$register/$pin_name held at [sta::pin_sim_logic_value $pin] by case analysis"
+        }
+      }
+
+      # List the endpoints, leaving out those that the mode cannot time
+      set endpoints {}
+      set outputs [get_pins -of_objects $cell -filter "direction==output"]
+      foreach pin [get_fanout -from $outputs -flat -endpoints_only -trace_arcs timing] {
+        if {[behind_held_gate $pin]} {
+          incr untimed_behind
+          continue
+        }
+        dict set endpoints [get_full_name $pin] 1
+        if {[$pin is_top_level_port]} {
+          dict set touching "Port [get_full_name $pin]" 1
+        }
+      }
+      incr total_endpoints [dict size $endpoints]
+
+      # Keep the worst end of each side and every end that is not single-cycle
+      set figures {}
+      foreach side {max min} {
+        set seen {}
+        foreach end [find_timing_paths -from $cell -path_delay $side -group_path_count 100000 \
+                       -endpoint_path_count 1 -unique_paths_to_endpoint -unconstrained] {
+          set endpoint [get_full_name [$end pin]]
+          if {![dict exists $endpoints $endpoint]} {
+            continue
+          }
+          dict set seen $endpoint 1
+          set kind [path_kind $end $side]
+          if {$kind ne "single"} {
+            lappend effects "$register to $endpoint ($side): $kind"
+            continue
+          }
+          dict set pairs "[get_name [get_property $end startpoint_clock]] [get_name [$end target_clk]]" 1
+          set slack [expr {[$end slack] * 1e12}]
+          if {![dict exists $figures $side] || $slack < [lindex [dict get $figures $side] 0]} {
+            dict set figures $side [list $slack $endpoint]
+          }
+          if {![dict exists $worst $side] || $slack < [lindex [dict get $worst $side] 0]} {
+            dict set worst $side [list $slack $register $endpoint]
+          }
+        }
+        foreach endpoint [dict keys $endpoints] {
+          if {![dict exists $seen $endpoint]} {
+            lappend effects "$register to $endpoint ($side): untimed"
+          }
+        }
+      }
+      set texts {}
+      foreach {side label} {max setup min hold} {
+        if {[dict exists $figures $side]} {
+          lappend texts [format "%s %+.1f ps at %s" $label {*}[dict get $figures $side]]
+        } else {
+          lappend texts "$label none"
+        }
+      }
+      puts [format "  valid_bank %s: %s %s, %d endpoints, %s" $scope $role $register [dict size $endpoints] [join $texts {, }]]
+
+      # Check the paths into its data pins from every startpoint
+      foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
+        if {[get_property $pin lib_pin_name] ni {D SI}} {
+          continue
+        }
+        foreach start [get_fanin -to $pin -flat -startpoints_only -trace_arcs timing] {
+          if {[$start is_top_level_port]} {
+            dict set touching "Port [get_full_name $start]" 1
+          } elseif {[get_pins -quiet -of_objects [$start instance] -filter "direction==input"] eq ""} {
+            continue
+          } elseif {[behind_held_gate $start]} {
+            incr untimed_behind
+            continue
+          }
+          foreach side {max min} {
+            set ends [find_timing_paths -from $start -to $pin -path_delay $side -unconstrained]
+            set kind [expr {[llength $ends] == 0 ? "untimed" : [path_kind [lindex $ends 0] $side]}]
+            if {$kind ne "single"} {
+              lappend effects "[get_full_name $start] to $register/[get_property $pin lib_pin_name] ($side): $kind"
+              continue
+            }
+            set end [lindex $ends 0]
+            incr total_inputs
+            dict set pairs "[get_name [get_property $end startpoint_clock]] [get_name [$end target_clk]]" 1
+          }
+        }
+      }
+    }
+
+    # Check every recorded exception against the registers and the clocks of their paths
+    set counts {}
+    set named {}
+    foreach command $::exceptions {
+      set keyword [namespace tail [lindex $command 0]]
+      dict incr counts $keyword
+      set option ""
+      set clocks {}
+      set restricted 0
+      set hits {}
+      foreach word [lrange $command 1 end] {
+        if {[regexp {^-(rise_|fall_)?(from|to|through)$} $word -> edge direction]} {
+          set option $direction
+          continue
+        } elseif {[string match -* $word]} {
+          set option ""
+          continue
+        }
+        foreach item $word {
+          if {![sta::is_object $item]} {
+            continue
+          }
+          set kind [sta::object_type $item]
+          if {$kind eq "Clock"} {
+            dict lappend clocks $option [get_name $item]
+            continue
+          }
+          set restricted 1
+          if {[dict exists $touching "$kind [get_full_name $item]"]} {
+            lappend hits "$kind [get_full_name $item]"
+          }
+        }
+      }
+      if {!$restricted && ![dict exists $clocks through] && [dict size $clocks] > 0} {
+        foreach pair [dict keys $pairs] {
+          lassign $pair launch capture
+          if {(![dict exists $clocks from] || $launch in [dict get $clocks from])
+              && (![dict exists $clocks to] || $capture in [dict get $clocks to])} {
+            lappend hits "paths from $launch to $capture"
+          }
+        }
+      }
+      if {[llength $hits] > 0} {
+        lappend named "$keyword on [join [lsort -unique $hits] {, }]"
+      }
+    }
+    set summary [join [lmap {keyword count} [lsort -stride 2 $counts] {format "%s %d" $keyword $count}] {, }]
+    set clock_pairs [join [lmap pair [lsort [dict keys $pairs]] {join $pair " to "}] {, }]
+    puts [format "  valid_bank %s: %d setup and hold paths into their data pins, from every startpoint" $scope $total_inputs]
+    puts [format "  valid_bank %s: %d exceptions in %s (%s), %d touch these registers, whose paths run %s" \
+      $scope [llength $::exceptions] [file tail $sdc_file] $summary [llength $named] $clock_pairs]
+    if {$untimed_behind > 0} {
+      puts "  valid_bank $scope: $untimed_behind endpoints and startpoints sit behind gates held open by a constant SE, have no clock edge in this mode and are not judged"
+    }
+    foreach line [lrange $named 0 9] {
+      puts "    exception: $line"
+    }
+    foreach line [lrange $effects 0 9] {
+      puts "    not single-cycle: $line"
+    }
+
+    if {![dict exists $worst max] || ![dict exists $worst min]} {
+      error "no timed path from the registers[expr {[llength $missing] > 0 ? ", not found: [join $missing {, }]" : ""}]"
+    }
+    lassign [dict get $worst max] setup setup_register setup_endpoint
+    lassign [dict get $worst min] hold hold_register hold_endpoint
+    set detail [expr {[llength $missing] > 0 ? "not found: [join $missing {, }], " : ""}]
+    append detail [format "setup %+.1f ps (%s to %s), hold %+.1f ps (%s to %s) over %d endpoints of %d registers" \
+      $setup $setup_register $setup_endpoint $hold $hold_register $hold_endpoint $total_endpoints [llength $control]]
+    append detail ", [llength $named] exceptions touch them, [llength $effects] paths not single-cycle"
+    verdict $name [expr {[llength $missing] == 0 && $setup >= 0 && $hold >= 0 && [llength $named] == 0 && [llength $effects] == 0}] $detail
+  } message]} {
+    verdict $name 0 "could not run: $message"
   }
 }
 

@@ -21,6 +21,8 @@ foreach corner $corners {
     set names [list "clock_skew $corner $mode core_clk" "clock_skew $corner $mode fabric_clk"]
     if {$corner eq "TT"} {
       lappend names "clock_slew $corner $mode"
+    } else {
+      lappend names "valid_bank $corner $mode"
     }
     lappend sessions [list ${corner}_$mode physical_clock.tcl [list PHYSICAL_CORNER $corner PHYSICAL_MODE $mode] $names]
   }
@@ -32,6 +34,7 @@ set running 0
 set started [clock seconds]
 puts "physical_report: $::env(PHYSICAL_ODB)"
 puts "physical_report: parasitics [expr {[info exists ::env(PHYSICAL_SPEF)] && $::env(PHYSICAL_SPEF) ne {} ? $::env(PHYSICAL_SPEF) : {estimated from placement}}]"
+puts "physical_report: constraints in [expr {[info exists ::env(PHYSICAL_CONSTRAINTS)] ? [file normalize $::env(PHYSICAL_CONSTRAINTS)] : "$root/constraints"}]"
 puts "physical_report: [llength $sessions] sessions, $jobs at a time, logs in $out_dir"
 
 # Start the next session, one openroad on one thread each

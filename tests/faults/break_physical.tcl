@@ -188,6 +188,37 @@ for {set index 0} {$index < $pads} {incr index} {
 }
 puts [format "added %d BUFx24 cells to %.1f um2 of cells in a core of %.1f um2" $pads $used $core_area]
 
+# Rename the bank select and slow one word-valid copy behind 40 hold buffers
+set slowed_copy ""
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_coef_bank\.bank_sel\$} $name]} {
+    $inst rename [string map {bank_sel bank_number} [$inst getName]]
+    puts "renamed $name to [$inst getName]"
+  } elseif {[regexp {^u_input\.g_group\[1\]\.valid_q\$} $name]} {
+    set slowed_copy $inst
+  }
+}
+if {$slowed_copy eq ""} {
+  error "no u_input.g_group\[1\].valid_q register"
+}
+set output [$slowed_copy findITerm QN]
+set loads [$output getNet]
+$output disconnect
+set previous [odb::dbNet_create $block valid_detour_net_start]
+$output connect $previous
+set hold_buffer [$db findMaster HB1xp67_ASAP7_75t_L]
+set box [$slowed_copy getBBox]
+for {set stage 0} {$stage < 40} {incr stage} {
+  set buffer [odb::dbInst_create $block $hold_buffer valid_detour_$stage]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set previous [expr {$stage == 39 ? $loads : [odb::dbNet_create $block valid_detour_net_$stage]}]
+  [$buffer findITerm Y] connect $previous
+}
+puts "put 40 HB1xp67 stages behind [$slowed_copy getName]/QN"
+
 # Widen the die by 0.54 um on the east edge
 set die [$block getDieArea]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + round(0.54 * $dbu)}] [$die yMax]]

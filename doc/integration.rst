@@ -1,0 +1,481 @@
+tx_dpd integration guide
+========================
+
+tx_dpd is one transmit lane built as a flat hard macro, and the module places
+it eight times, once per lane. Each instance takes its symbols on the west
+edge, drives its DAC codes on the east edge, meets the monitor ADC on the
+north edge and has its host port, clocks, resets and scan pins on the south
+edge. The supplies come in on M9, and every layer from M1 to M8 is obstructed
+over the whole block. This guide covers what you need to place, supply, clock,
+constrain and test the eight instances. The ports and registers themselves
+are specified in the interface specification.
+
+Every figure names the run it comes from. route-2 is the routed database, and
+signoff-1 is the sign-off run that judged it. A figure marked route-2 comes
+from the run record, from the physical report on the final database, or, where
+marked route-2 STA, from static timing on that database in OpenROAD with the
+corner's kit libraries, the extracted parasitics and the mode's constraints.
+Every route-2 and signoff-1 figure will be renewed from the final database.
+The outline, pins and grid are given by the rules that place them as well as
+by their route-2 positions, so that the next floorplan can be read off the
+same rules.
+
+Outline
+-------
+
+The die is 215.46 by 143.64 um (30,948.7 um2), a 1.5:1 rectangle with the
+west and east edges short. The core stands 1.08 um inside it on every edge
+and measures 213.30 by 141.48 um. Both come from the floorplan settings
+DIE_AREA and CORE_AREA, and the outline is frozen with the RTL. The physical
+report read the outline back from route-2 with no error.
+
+Inside, the seven SRAM macros line the north edge and the 32 lanes fill the
+southern 75 um of the core (TX_DPD_LANE_SPAN), lane 0 northmost. None of this
+is visible to the module, because the abstract covers the block.
+
+Pins
+----
+
+The 472 signal pins all lie on the die edge. West and east pins are on M4,
+which runs across those edges, with shapes 0.240 by 0.024 um. North and south
+pins are on M5, with shapes 0.024 by 0.240 um. The placer snaps each pin to
+the nearest track. In route-2 the M4 tracks lie at y = 0.012 + n * 0.048 um
+and the M5 tracks at x = 0.012 + n * 0.048 um.
+
+The lane rule sets the west and east pins. With a lane span of 75 um starting
+at the core's lower edge (y = 1.08 um), lane k is centred at
+
+.. code-block:: text
+
+   y(k) = 1.08 + 75 - (k + 0.5) * 75 / 32        lane pitch 2.344 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins and rule
+     - Span in route-2 (um)
+   * - West
+     - M4
+     - ``sym_data[2k+1]`` at y(k) + 0.3 and ``sym_data[2k]`` at y(k) - 0.3,
+       ``sym_valid`` at the middle of the lanes
+     - y 1.932 to 75.228, ``sym_valid`` at 38.604
+   * - East
+     - M4
+     - ``dac_code[8k+7]`` at y(k) + 3.5 * 0.293 down to ``dac_code[8k]``,
+       0.293 um apart, ``dac_valid`` at the middle of the lanes
+     - y 1.212 to 75.948, ``dac_valid`` at 38.604
+   * - North
+     - M5
+     - ``obs_sample[9:0]``, ``obs_valid`` and ``obs_phase[4:0]`` from west to
+       east, 0.96 um apart, centred over the capture block between the macro
+       groups
+     - x 125.964 to 140.364
+   * - South
+     - M5
+     - clocks, resets, scan and host port, placed from the middle of the edge
+     - x 43.740 to 165.276
+
+The capture block runs from the core's left edge plus four transmit SRAMs
+(16.72 um each) and two pin channels (TX_DPD_SRAM_CHANNEL, 10 um) to the
+core's right edge less one observation SRAM (16.72 um), one channel and the
+register file (8.36 um). That puts its middle at x = 133.63 um.
+
+The south edge is laid out from its middle at x = 107.73 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Rule
+     - x in route-2 (um)
+   * - ``core_clk``
+     - middle
+     - 107.724
+   * - ``core_rst_n``
+     - 2 um west
+     - 105.708
+   * - ``scan_en``
+     - 4 um west
+     - 103.740
+   * - ``fabric_clk``
+     - 3 um east
+     - 110.748
+   * - ``fabric_rst_n``
+     - 5 um east
+     - 112.716
+   * - ``scan_in[c]`` and ``scan_out[c]``, c = 0 to 14
+     - ``scan_in[c]`` 7 + 4c um west, ``scan_out[c]`` 1 um further west
+     - 100.716 (``scan_in[0]``) to 43.740 (``scan_out[14]``)
+   * - Host port
+     - from 8 um east, 0.48 um apart: ``ahb_hsel``, ``ahb_hwrite``,
+       ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_htrans``,
+       ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_haddr``, then
+       ``ahb_hwdata[b]`` and ``ahb_hrdata[b]`` in turn
+     - 115.740 to 161.820
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 2 and 3 um past the host port
+     - 164.268, 165.276
+
+Placing eight instances
+-----------------------
+
+Place the eight instances in one column with their west edges in line, so
+that every lane takes its symbols from the west and drives its serializer on
+the east. Use R0 and MX only. MX mirrors the block about its horizontal axis,
+which swaps the north and south edges and keeps west and east. MY and R180
+would put the symbol inputs on the east edge, and they would also move the
+north and south pins off the M5 tracks, because 215.46 - 2 * 0.012 um is not a
+whole number of 0.048 um pitches.
+
+An MX copy keeps every pin on track. The M4 tracks start 0.012 um above the
+block's lower edge, and 143.64 - 2 * 0.012 = 143.616 um is exactly 2,992
+pitches, so a mirrored M4 pin lands on a track of the same grid. Lay the
+module's M4 and M5 tracks like the block's (offset 0.012 um, pitch 0.048 um)
+and place every instance origin on a multiple of 0.048 um in x and in y.
+
+Alternating R0 and MX puts the edges of neighbours face to face in pairs. An
+R0 instance with an MX instance above it shares one channel for the
+observation pins, 16 pins on each side within 14.4 um. The MX instance and the
+R0 instance above it share one channel for the host ports, clocks, resets and
+scan, 134 pins on each side within 121.5 um. Size each channel for the
+module's routes to those pins.
+
+The abstract obstructs M1 to M8 over the whole outline, so the module can
+neither place cells over the block nor route across it below M9. The block's
+own cells stay in the core, 1.08 um inside the die, and its pins reach
+0.24 um in from the die edge. Any halo around the instances is therefore for
+the module's own pin access and placement. The west and east edges are the
+densest, with eight M4 pins in each 2.344 um lane.
+
+Supplies
+--------
+
+The block's supply pins are its M9 straps. They run north to south over the
+core height, 1.0 um wide, one strap of each net every 5.4 um, with VDD 1.7 um
+clear of the VSS strap to its west. The grid settings give the width, spacing,
+pitch and the offset of 1.0 um from the core's left edge. MX leaves every
+strap where it is, so the straps of all eight instances line up in a column.
+
+=========== ======= ========================= ============= ==========
+Net         Straps  Centres (um)              Length (um)   Run
+=========== ======= ========================= ============= ==========
+VSS         40      x = 2.08 + 5.4k, k 0..39  141.5         route-2
+VDD         39      x = 4.78 + 5.4k, k 0..38  141.5         route-2
+=========== ======= ========================= ============= ==========
+
+Below the pins, 0.32 um M8 straps lie over the rails of their own net, and via
+stacks run from each M9 strap to the M1 and M2 rails and to the M4 supply
+pins of the SRAMs. No supply runs on M3 to M7. The abstract leaves M9 and Pad
+open over the block. Join each instance net for net, either with M9 straps of
+the module laid along the block's straps or with Pad straps across the block
+and V9 cuts onto them. With every instance at the same x, the strap positions
+repeat in each one, so one module strap can serve the whole column.
+
+The specification allows a static drop of 3% per rail, 21 mV at the typical
+0.7 V. The block is designed for half of it, measured from its own M9 pins,
+and the module grid has the rest.
+
+=============================================== ==================== ==========
+Figure                                          Value                Run
+=============================================== ==================== ==========
+Limit per rail                                  3% (21 mV)           specification
+Block share, design                             1.5% (10.5 mV)       design plan
+Block drop on the worse rail (estimate)         1.64% (11.5 mV)      signoff-1
+Left for the module at that drop (estimate)     1.36% (9.5 mV)       signoff-1
+Flow's static drop at SS, no SRAM power         1.80% VDD, 1.88% VSS route-2
+Power, workload at 1.0 GHz, TT (estimate)       73.9 mW              signoff-1
+of which macros, clock, leakage (estimate)      40.9, 8.9, 1.0 mW    signoff-1
+=============================================== ==================== ==========
+
+The drop figures of signoff-1 take the SRAMs at 3.0 mW per 256x64, 2.0 mW per
+128x64 and 2.5 mW for the register file, fed over the block's 39 VDD and 40
+VSS pins. The block is above its 1.5% with straps every 5.4 um, so the next
+grid has denser M9 straps. Expect the strap table above to change with it.
+
+Clocks
+------
+
+Both clocks enter at the south edge. The tables give the insertion delay from
+the clock pin to the register and macro clock pins of one instance, with the
+BUFx4 driving cell that the constraints put on each clock port.
+
+============== ====== ===== ======================== ===== ======================== ==========
+Clock, mode    Corner Regs  Registers min/mean/max   Skew  SRAM clock pins          Run
+                            (ps)                     (ps)  (ps)
+============== ====== ===== ======================== ===== ======================== ==========
+core_clk func  SS     9,902 272.0 / 320.4 / 370.7    98.7  350.7 to 369.2           route-2
+core_clk func  FF     9,902 157.2 / 187.5 / 225.4    68.2  203.6 to 215.3           route-2
+core_clk shift SS     3,186 278.3 / 316.0 / 339.5    61.2  350.7 to 369.2           route-2
+core_clk shift FF     3,186 165.8 / 185.5 / 202.0    36.2  203.6 to 215.3           route-2
+fabric_clk     SS     114   95.5 / 97.2 / 98.8       3.2   none                     route-2
+fabric_clk     FF     114   55.3 / 56.7 / 58.2       2.9   none                     route-2
+============== ====== ===== ======================== ===== ======================== ==========
+
+In shift mode only the registers outside the clock gates are counted, because
+the timer gives the others no clock edge while the gates are held open.
+
+The port budgets count from the mean register arrival inside the block, not
+from the clock pin. Balance each instance's ``core_clk`` pin as a sink with
+that insertion, 320.4 ps at SS and 187.5 ps at FF (route-2), against the
+module registers that drive ``sym_data``, ``sym_valid``, ``obs_sample`` and
+``obs_valid`` and that capture ``dac_code``, ``dac_valid`` and ``obs_phase``.
+The insertion shrinks by 132.9 ps from SS to FF, so balance at each corner
+with the block's own timing model instead of one fixed figure. Balance
+``fabric_clk`` the same way against the host fabric, at 97.2 ps at SS and
+56.7 ps at FF (route-2). The two clocks are asynchronous, so they need no
+balance between them.
+
+Inside the block every port register lies within 50 ps of its clock's mean
+arrival (farthest +49.5 ps at SS, +36.1 ps at TT, +28.0 ps at FF, route-2),
+and the budgets below already include that spread. The timing models are
+written from an ideal edge at the clock port, without the driving cell, and
+their mean arrivals are listed with the views.
+
+Port budgets
+------------
+
+Each functional port has an input or output delay for the module's side,
+counted from the mean register arrival of its clock. The block has the rest
+of the period less 30 ps of setup uncertainty. The setup figures are at SS and
+the hold figures at FF, both in func mode and both route-2 STA. The register
+positions are measured on route-2 from the edge that carries the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Module max, min (ps)
+     - Block (ps)
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Port registers
+   * - ``sym_data``, ``sym_valid``
+     - core
+     - in 450, 0
+     - 520
+     - +187.4
+     - +14.5
+     - median 13.2 um in, 48 of 64 within 20 um, farthest 119.5 um, the
+       ``sym_valid`` copies 119 to 137 um in
+   * - ``dac_code``, ``dac_valid``
+     - core
+     - out 650, 0 at 8 fF
+     - 320
+     - +42.7
+     - +19.2
+     - median 6.1 um in, 149 of 256 within 10 um, farthest 98.4 um,
+       ``dac_valid`` 89 um in
+   * - ``obs_sample``, ``obs_valid``
+     - core
+     - in 400, 0
+     - 570
+     - +330.6
+     - +15.5
+     - median 9.0 um in, farthest 39.3 um
+   * - ``obs_phase``
+     - core
+     - out 500, 0
+     - 470
+     - +285.1
+     - +64.5
+     - 55 to 56 um in
+   * - AHB inputs
+     - fabric
+     - in 1600, 0
+     - 2370
+     - +1674.4
+     - +14.8
+     - within 5 um, for the 55 of 63 inputs that load a register
+   * - AHB outputs, all from flops
+     - fabric
+     - out 1600, 0
+     - 2370
+     - +2199.2
+     - +41.0
+     - within 4.2 um
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - core
+     - 500, 0
+     - 470
+     - +221.2
+     - -3.7
+     - chain ends
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - fabric
+     - 2000, 0
+     - 1970
+     - not measured
+     - not measured
+     - chain ends
+
+The hold miss on ``scan_in[3]`` is the one open hold item of signoff-1, 3.7 ps
+too little delay at FF into a scan input. In shift mode every port has 2 ns
+(20% of the 10 ns period) at both ends. Clock ports are driven by BUFx4 and
+all other inputs by BUFx2, and the outputs carry 8 fF on the DAC bus and 4 fF
+elsewhere. The resets have no port budget. Each is bounded to 1,000 ps from
+the pin to the first flop of its synchronizer, with no hold check, and met
+that with +878.9 ps at SS (route-2 STA).
+
+The DAC bus has 350 ps left after its output clock. A code must be at its pin
+within 1000 - 650 = 350 ps of the ``core_clk`` edge at the mean arrival, or
+320 ps after the setup uncertainty, and this includes the S5 register's own
+distance from the mean. The latest code (lane 0, ``dac_code[1]``) met this
+with +42.7 ps at SS, so it reaches its pin about 277 ps after that edge
+(route-2 STA). The serializer then has the remaining 650 ps of the cycle, less
+its own setup, uncertainty and wire. At FF the earliest code change meets a
+minimum output delay of 0 with +19.2 ps of hold slack (route-2 STA).
+
+The plan puts the S0 and S5 flops next to their edges. In route-2 they spread
+further in (up to 119.5 um on the west and 98.4 um on the east edge) and
+still met their budgets. The six ``sym_valid`` copies and the ``dac_valid``
+register sit near the middle of the lane band, where their loads are.
+
+Resets
+------
+
+Each reset is asynchronous at its pin and passes through a two-flop
+synchronizer in its own domain. Hold each low for at least 16 ns (4
+``fabric_clk`` cycles, 16 ``core_clk`` cycles) with both clocks running. You
+can assert them together or apart, in any order, and a reset of one instance
+leaves the other seven untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Clears
+     - Keeps
+   * - ``core_rst_n``
+     - both banks, bank_sel, the fill count (``dac_code`` at 0x80), captures
+       and passes, the core registers
+     - the capture memories and the register file, the fabric registers,
+       ``dac_valid`` following ``sym_valid``
+   * - ``fabric_rst_n``
+     - SCRATCH, the AHB state, the fabric side of the host channel
+     - every core register, both banks, a running capture or pass, the
+       datapath
+
+After ``core_rst_n`` falls, every lane sends 0x80 from the third ``core_clk``
+edge. After it rises, the ``dac_valid`` cycles that echo the first six words
+taken still carry 0x80. Core-side host addresses get ERROR while the core is
+in reset, and a core-side access whose address phase comes 4 ``fabric_clk``
+cycles or more after ``core_rst_n`` rises is carried out.
+
+While ``fabric_rst_n`` is low, HREADYOUT is low. The fabric logic leaves reset
+at the second ``fabric_clk`` edge after the pin rises, and HREADYOUT is high
+again after the third. A transfer accepted during the reset, or in its data
+phase when the reset began, ends with ERROR after it. The core keeps
+everything, so a write already in flight at the core may or may not take
+effect.
+
+Scan
+----
+
+With ``scan_en`` high, every clock gate is open and the flops form 16 chains,
+each within one clock domain, so no lockup latch is needed. A shift runs at
+100 MHz on both clocks. The scan flops have an inverting output, so a pattern
+comes out inverted from a chain of odd length. Hold ``scan_en`` low in
+functional operation.
+
+=============================== ========== ===== ================= =========== ==========
+Chains                          Clock      Flops Load at 100 MHz   Pattern out Run
+=============================== ========== ===== ================= =========== ==========
+0 to 14, except 3 and 11        core_clk   660   6.60 us           as sent     route-2
+3 and 11                        core_clk   661   6.61 us           inverted    route-2
+15                              fabric_clk 114   1.14 us           as sent     route-2
+=============================== ========== ===== ================= =========== ==========
+
+``scan_en`` drives the SE pin of every scan flop and the test enable of every
+clock gate, 10,262 pins in all, through one buffered tree (route-2 STA). The
+constraints hold it constant by case analysis in both modes, so sign-off never
+times it. With the case analysis released in the shift constraints, route-2
+STA gives these figures:
+
+============================================== ============= ==============
+Figure                                         SS            FF
+============================================== ============= ==============
+Pin to the farthest SE pin, core domain        1,924.0 ps    1,062.5 ps
+Pin to the farthest SE pin, fabric domain      709.0 ps      391.0 ps
+Setup slack, 100 MHz, 2 ns input delay         +5,962.6 ps   +6,853.4 ps
+Hold slack, minimum input delay of 0           -15.6 ps      -13.2 ps
+============================================== ============= ==============
+
+Change ``scan_en`` no later than about 2.04 ns before the next ``core_clk``
+edge at the mean arrival (SS), and keep it stable for at least 16 ps after the
+previous edge, because the nearest SE pin sits on the pin's own net. Both
+clocks run at 100 MHz with no fixed phase, so keep the same distance from the
+``fabric_clk`` edges.
+
+Hold margin for flat timing
+---------------------------
+
+If the module times the instances flat from their netlist and parasitics
+instead of from the timing models, its own uncertainty and derates apply to
+the block's paths. The block's hold margin is what that may cost before hold
+misses appear inside it. The figures include the block's 10 ps of hold
+uncertainty and 5% early derate.
+
+============================================== ============== ============== ============
+Paths, func mode                               SS (ps)        FF (ps)        Run
+============================================== ============== ============== ============
+Register to register                           +24.5          +3.1           route-2 STA
+Every path                                     +20.4          -3.7           signoff-1
+From the word-valid and bank-select registers  +43.1          +12.9          route-2
+Symbol, observation and AHB inputs             +48.0, +48.8,  +14.5, +15.5,  route-2 STA
+                                               +45.3          +14.8
+============================================== ============== ============== ============
+
+Flat timing that adds more than 3.1 ps of hold pessimism at FF, such as a
+larger hold uncertainty or early derate, shows hold misses inside the block.
+Time the block from its models, or keep the module's extra hold margin below
+that figure.
+
+Estimates from the SRAM views
+-----------------------------
+
+The SRAMs have typical views only, and these figures rest on them:
+
+* every path into or out of an SRAM, which uses the same typical view at SS,
+  TT and FF with a derate of 0.90 and 1.10 instead of the kit's 0.95 and 1.05,
+* the power (73.9 mW, of which 40.9 mW in the macros, signoff-1) and the
+  static drop (1.64%, signoff-1), which take the SRAM powers as fixed figures.
+
+No port path passes through an SRAM (route-2 STA), so the port budgets and the
+timing models' port arcs do not rest on the SRAM views. The clock arrival at
+the SRAM clock pins is kit-cell timing up to the pin. The GDS cells of the
+SRAMs are empty, because the macros have abstracts only, and the module's
+layout must supply them.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into build/views from the final database
+(route-2 until the next run).
+
+========================== ============================== ==========================================
+View                       Files                          Contents
+========================== ============================== ==========================================
+GDS                        tx_dpd.gds                     the final layout, with empty SRAM cells
+Abstract LEF               tx_dpd.lef                     the outline, signal pins, and M9 supply
+                                                          pins, with M1 to M8 obstructed over the
+                                                          whole block and M9 open
+Liberty                    tx_dpd_SS.lib, tx_dpd_FF.lib   timing models of the routed block at SS
+                                                          and FF, with the die footprint as area
+                                                          and VDD and VSS as supply pins
+Verilog                    tx_dpd.v, tx_dpd_pg.v          the netlist without physical-only cells,
+                                                          and every cell with supply pins for LVS
+SPEF                       tx_dpd.spef                    parasitics extracted from the final
+                                                          database, one process corner for SS and FF
+SDC for the models         tx_dpd_model.sdc               the func constraints without the clock
+                                                          drivers, from which the models are written
+SDC for the module         tx_dpd_func_SS.sdc,            the constraints of each mode and corner,
+                           tx_dpd_func_FF.sdc,            with the port budgets counted from virtual
+                           tx_dpd_shift_SS.sdc,           clocks core_clk_registers and
+                           tx_dpd_shift_FF.sdc            fabric_clk_registers at the mean arrival,
+                                                          and without the SRAM derates
+Mean arrivals              arrival_SS.txt, arrival_FF.txt the mean register arrival of each clock
+                                                          and mode from an ideal edge at the port
+========================== ============================== ==========================================
