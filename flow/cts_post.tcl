@@ -217,11 +217,11 @@ proc lift_gate_loads {gate} {
   return $removed
 }
 
-# Feed a clock gate from the net above its driver in the tree
-proc raise_gate {gate} {
+# Feed a clock gate from the net above its driver in the tree, when that driver matches
+proc raise_gate {gate pattern} {
   set pin [$gate findITerm CLK]
   set driver [[$pin getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+  if {$driver eq "NULL" || ![string match $pattern [[$driver getInst] getName]]} {
     return 0
   }
   set upper [[[$driver getInst] findITerm A] getNet]
@@ -249,8 +249,9 @@ proc delay_gate {gate serial} {
 
 # Bring the port registers behind clock gates toward the mean arrival of every core_clk
 # register. The gates of the DAC registers hang at different depths of the tree, which spread
-# their arrivals by about 100 ps across the lanes. A late gate loses a level of its subtree, or
-# else is fed from one level higher, and an early gate gets a buffer in front.
+# their arrivals by about 100 ps across the lanes, partly through delay buffers that the tree
+# builder put in front of some gates. A late gate skips such a delay buffer, or loses a level of
+# its own subtree, or else is fed from one level higher. An early gate gets a buffer in front.
 lassign [core_registers] port_registers all_registers
 set block [ord::get_db_block]
 set serial 0
@@ -270,10 +271,13 @@ for {set round 1} {$round <= 4} {incr round} {
   dict for {gate_name values} $offsets {
     set gate [$block findInst $gate_name]
     set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    if {$offset > 20.0 && [lift_gate_loads $gate] > 0} {
+    if {$offset > 20.0 && [raise_gate $gate delaybuf_*]} {
+      puts [format "  %s %+.1f ps: delay buffer of the tree skipped" $gate_name $offset]
+      incr changes
+    } elseif {$offset > 20.0 && [lift_gate_loads $gate] > 0} {
       puts [format "  %s %+.1f ps: one level lifted" $gate_name $offset]
       incr changes
-    } elseif {$offset > 20.0 && [raise_gate $gate]} {
+    } elseif {$offset > 20.0 && [raise_gate $gate clkbuf_*]} {
       puts [format "  %s %+.1f ps: fed from one level higher" $gate_name $offset]
       incr changes
     } elseif {$offset < -20.0} {
