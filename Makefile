@@ -150,17 +150,41 @@ reset-sim-fault:
 		--work $(GATESIM_FAULT)/reset > $(GATESIM_FAULT)/reset.out 2>&1
 	grep -E "FAIL: ahb_hreadyout" $(GATESIM_FAULT)/reset.out
 
+# Post-route ECO: repair hold, slew and setup on the routed database with extracted wires, route
+# the changes, and finish the repaired database as its own variant
+ECO_VARIANT = eco
+ECO_RESULTS = $(WORK_HOME)/results/asap7/tx_dpd/$(ECO_VARIANT)
+ECO_HOLD_MARGIN ?= 8
+ECO_COPIES = 1_2_yosys.v 1_synth.sdc 5_route.sdc scan_chains.txt clock_period.txt mem.json
+
+.PHONY: eco eco-finish
+eco:
+	$(ORFS) route
+	mkdir -p $(ECO_RESULTS)
+	cd $(RESULTS) && cp $(ECO_COPIES) $(ECO_RESULTS)/
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(MAKE) eco-finish
+
+eco-finish:
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
 # Rebuild the design to GDS, then run sign-off and the project's own checks. Every step runs even
 # when an earlier one fails, and the target fails if any did.
-OWN_CHECKS = check-floorplan physical-report physical-report-fault scan-sim scan-sim-fault reset-sim reset-sim-fault
+OWN_CHECKS = physical-report physical-report-fault physical-report-valid-bank-fault scan-sim scan-sim-fault \
+	reset-sim reset-sim-fault
 
 .PHONY: signoff own-checks
 signoff:
-	$(ORFS) finish
+	$(MAKE) eco
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/tx_dpd.toml -D variant=$(FLOW_VARIANT) -j $(THREADS) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	signoff run signoff/tx_dpd.toml -D variant=$(ECO_VARIANT) -j $(THREADS) || status=1; \
+	$(MAKE) -k check-floorplan || status=1; \
+	$(MAKE) -k own-checks FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+include mk/physrep.mk

@@ -59,8 +59,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/place_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/place_scan_enable.tcl
+export TX_DPD_MAX_FANOUT ?= 24
 # Repair slew to 20% under the limit, since routed slew on wide nets runs above the estimate
-export SLEW_MARGIN = 20
+export SLEW_MARGIN ?= 20
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
