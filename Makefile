@@ -183,8 +183,10 @@ signoff:
 	signoff run signoff/tx_dpd.toml -D variant=$(ECO_VARIANT) -j $(THREADS) || status=1; \
 	$(MAKE) -k check-floorplan || status=1; \
 	$(MAKE) -k own-checks FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) -k views views-check views-fault FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
 
 include mk/physrep.mk
+include mk/views.mk
