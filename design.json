@@ -68,6 +68,7 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=reset_min",
+      "+test=reset_random",
       "+test=gaps"
     ]
   },

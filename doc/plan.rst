@@ -531,9 +531,9 @@ The testbench is self-checking and compares every DAC code, register read
 and shadow write bit-exact against the reference model. You select a run with
 ``+test=NAME``. Every run that carries traffic prints the figures
 ``symbols_per_valid_cycle`` and ``latency_words``, every run with a pass
-prints ``adapt_pass_cycles``, and a run fails if its latency changes. The ten
-runs together stay under 40 seconds, because gate simulation and mutants
-repeat them.
+prints ``adapt_pass_cycles``, and a run fails if its latency changes. The
+eleven runs together stay under 40 seconds, because gate simulation and
+mutants repeat them.
 
 ============= ====================================== ================================
 Run           Stimulus                               Checks
@@ -548,25 +548,79 @@ swap          Shadow writes and swaps with           The new bank takes effect o
 extremes      Taps and table at their limits,        Saturation at both ends, ties
               symbols giving the largest S of either rounded away from zero
               sign, exact halves of either sign
-align_ends    Passes at phase 31 with lag 0 and at   Skipped samples, LAG, PEAK,
-              phase 0 with lag 63                    visited patterns and shadow
-                                                     contents
+align_ends    Passes at phase 31 with lag 0, at      Skipped samples, LAG, PEAK,
+              phase 0 with lag 63, at phase 12 with  visited patterns and shadow
+              lag 13 (the last lag that the peak     contents
+              search compares), and with the monitor
+              held at a constant level of each sign
 collisions    Every row of the collision table of    Outcome, flags and stale
               the interface specification            handling of each
 ahb           Every register and memory, sizes,      Reset values, access types,
               alignment, bursts, IDLE and BUSY       byte lanes, two-cycle ERROR
-core_reset    Core reset alone in mid-traffic,       Fill of six words, kept state,
-              during a capture and a pass, and in    an access in the first cycle
-              each phase of a host transfer          after the reset
-fabric_reset  Fabric reset alone in mid-traffic and  HREADYOUT low, ERROR for tracked
-              in each phase of a host transfer       transfers, core state kept
-reset_min     Each reset at its minimum length,      Full recovery from every start
-              alone and together, the start stepped
-              over each cycle of a transfer between
-              the clocks
+core_reset    Core reset alone in mid-traffic after  Fill of six words, kept state
+              a capture and a pass, a lone word in   and memories, an access in the
+              each of the first four cycles after a  first cycle after the reset,
+              16 ns reset, and a reset in each phase the word that the fill counts
+              of a host transfer                     first
+fabric_reset  Fabric reset alone in mid-traffic, a   HREADYOUT low, ERROR for tracked
+              16 ns reset under full traffic during  transfers, core state kept, the
+              a capture, and a reset in each phase   word after the reset coded and
+              of a host transfer                     captured
+reset_min     Each reset at 16 ns, alone and         Responses by the reset rules,
+              together, stepped by 1 ns over a read, register and bank_sel after
+              a write and a swap from one fabric     each, full recovery
+              cycle before the address phase until
+              the acknowledge has fallen, and the
+              two resets apart
+reset_random  Each reset at 16 ns, alone, together   What each reset clears and
+              and apart, at a random point of each   keeps, the writes in flight,
+              start state: host idle, capture        the capture or pass carried
+              running, pass running, shadow writes   through a fabric reset, full
+              in flight                              recovery
 gaps          Gaps of every length and pattern in    Constant latency and bit-exact
               ``sym_valid`` and ``obs_valid``        codes
 ============= ====================================== ================================
+
+Every reset case of the interface specification has a run that checks it.
+A word or an access in the first cycle after a reset is placed by the
+testbench, and its outcome must be one that the specification allows. Note
+that a word in the first three cycles after a core reset may or may not be
+counted, so the run accepts either count there and requires the word in the
+fourth cycle to be counted.
+
+================================================= ============== ===========================
+Reset case                                        Run            Checks
+================================================= ============== ===========================
+Core reset alone in mid-traffic                   core_reset     Registers, banks, bank_sel
+                                                                 and fill cleared, HOST_STATUS
+                                                                 set, memories, error sums
+                                                                 and SCRATCH kept
+Fabric reset alone in mid-traffic                 fabric_reset   SCRATCH cleared, core
+                                                                 registers, banks, capture
+                                                                 and codes kept
+Host access in the first cycle after a core reset core_reset     OKAY or ERROR before 4
+                                                                 fabric cycles, OKAY after
+Host access in the first edges after fabric reset fabric_reset   ERROR at edges 1 and 2,
+                                                                 OKAY from the first edge
+                                                                 with HREADYOUT high
+Word in cycle 1, 2, 3 or 4 after a core reset     core_reset     Six echoes at 0x80, then the
+                                                                 codes of the second word
+Word in the first core cycle after a fabric reset fabric_reset   Codes bit-exact with no
+                                                                 fill, word captured
+Each reset at 16 ns, alone and together           reset_random   Clears and keeps, writes in
+                                                                 flight, full recovery, from
+                                                                 each start state
+Reset in each cycle of a host-channel transfer    reset_min      Response, register and
+                                                                 bank_sel after each
+Request outstanding when a core reset begins      core_reset,    ERROR, and the request is
+                                                  reset_min      not carried out after it
+Transfer in flight at a fabric reset              fabric_reset   ERROR after the reset
+``dac_valid`` and ``dac_code`` in a core reset    every run      ``sym_valid`` two cycles
+                                                                 back, 0x80 from the third
+                                                                 edge
+First capture after a core reset                  reset_min,     Block 0
+                                                  reset_random
+================================================= ============== ===========================
 
 =========================== =========================================
 Figure                      Bound in the specification's limits

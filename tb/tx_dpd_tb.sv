@@ -216,6 +216,8 @@ module tx_dpd_tb;
   int monitor_gain;
   int monitor_noise;
   int monitor_shape [PATTERNS];
+  bit monitor_flat;
+  int monitor_level;
 
   // Reset tracking
   int core_edges;
@@ -328,6 +330,7 @@ module tx_dpd_tb;
   function automatic int monitor_sample(int m);
     int j;
     int value;
+    if (monitor_flat) return monitor_level;
     j = 32 * m + word_phase[m] - monitor_lag;
     value = monitor_gain * level(stream_code(j));
     value += monitor_shape[pattern(stream_code(j - 1), stream_code(j), stream_code(j + 1))];
@@ -777,6 +780,7 @@ module tx_dpd_tb;
   // Capture in progress
   ahb_transfer trigger_transfer;
   int capture_index;
+  int capture_first;
   int capture_phase;
   int capture_delay;
 
@@ -1150,6 +1154,7 @@ module tx_dpd_tb;
         first_word = (candidates.size() > 0) ? candidates[0] : 0;
       end
       for (int w = 0; w < CAPTURE_WORDS; w++) block.words[w] = words[first_word + w];
+      capture_first = first_word;
 
       // Take the samples from the edge of transmit word OBS_DELAY
       sample = -1;
@@ -1380,10 +1385,10 @@ module tx_dpd_tb;
       check_reg(REG_OBS_DELAY, 5, "OBS_DELAY after core reset");
       check_reg(REG_ADAPT_SHIFT, 32'h0804, "ADAPT_SHIFT after core reset");
       for (int c = 0; c < 4; c++) check_reg(REG_REF + 16'(4 * c), 0, "REF after core reset");
-      check_reg(REG_SHADOW_TAP, 0, "shadow tap 0 after core reset");
-      check_reg(REG_ACTIVE_TAP + 16'(4 * (tap_count - 1)), 0, "last active tap after core reset");
-      check_reg(REG_SHADOW_TABLE + 16'(4 * 63), 0, "shadow table 63 after core reset");
-      check_reg(REG_ACTIVE_TABLE + 16'(4 * 21), 0, "active table 21 after core reset");
+      check_reg(REG_SHADOW_TAP, 32'(banks.shadow().taps[0]), "shadow tap 0 after core reset");
+      check_reg(REG_ACTIVE_TAP + 16'(4 * (tap_count - 1)), 32'(banks.active().taps[tap_count - 1]), "last active tap after core reset");
+      check_reg(REG_SHADOW_TABLE + 16'(4 * 63), 32'(banks.shadow().entries[63]), "shadow table 63 after core reset");
+      check_reg(REG_ACTIVE_TABLE + 16'(4 * 21), 32'(banks.active().entries[21]), "active table 21 after core reset");
     endtask
 
     // Start both domains
@@ -1523,29 +1528,80 @@ module tx_dpd_tb;
       end
     endfunction
 
-    // Reset at an offset from the address phase of a core-side access
-    static task reset_across_transfer(int kind, real offset, real length, bit write);
+    // Outcomes the reset rules allow for a transfer, from the last pulse of each reset in kind
+    static function void reset_outcome(ahb_transfer t, int kind, output bit okay_allowed, output bit error_allowed);
+      bit okay;
+      bit error;
+      okay_allowed = 1;
+      error_allowed = 0;
+      if (kind & RESET_CORE) begin
+        core_rule(t, core_fall_time, core_rise_time, okay, error);
+        if (t.end_time < core_fall_time) begin
+          okay = 1;
+          error = 0;
+        end
+        okay_allowed &= okay;
+        error_allowed |= error;
+      end
+      if (kind & RESET_FABRIC) begin
+        fabric_rule(t, fabric_fall_time, fabric_rise_time, okay, error);
+        if (t.end_time < fabric_fall_time) begin
+          okay = 1;
+          error = 0;
+        end
+        okay_allowed &= okay;
+        error_allowed |= error;
+      end
+    endfunction
+
+    static function void judge_response(ahb_transfer t, int kind, string what);
+      bit okay_allowed;
+      bit error_allowed;
+      reset_outcome(t, kind, okay_allowed, error_allowed);
+      if (t.error && !error_allowed) begin
+        fail($sformatf("%s with reset %0d got ERROR (address %0.3f, end %0.3f, core reset %0.3f to %0.3f, fabric reset %0.3f to %0.3f)", what, kind,
+                       t.address_time, t.end_time, core_fall_time, core_rise_time, fabric_fall_time, fabric_rise_time));
+      end
+      if (!t.error && !okay_allowed) begin
+        fail($sformatf("%s with reset %0d got OKAY (address %0.3f, end %0.3f, core reset %0.3f to %0.3f, fabric reset %0.3f to %0.3f)", what, kind,
+                       t.address_time, t.end_time, core_fall_time, core_rise_time, fabric_fall_time, fabric_rise_time));
+      end
+    endfunction
+
+    // Reset at an offset from the address phase of a core-side read, write or swap
+    static task reset_across_transfer(int kind, real offset, real length, int operation);
       ahb_transfer t;
       logic [31:0] old_value;
       logic [31:0] written;
       logic [31:0] value;
+      logic [31:0] status;
       real push_delay;
       real reset_delay;
-      real fall;
-      real rise;
-      bit okay_allowed;
-      bit error_allowed;
-      bit core_okay;
-      bit core_error;
-      bit fabric_okay;
-      bit fabric_error;
+      bit write;
+      bit old_bank;
+      bit toggled;
+      int epoch;
+      string what;
+      write = (operation != 0);
+      what = (operation == 2) ? "swap" : write ? "write" : "read";
       old_value = 32'(banks.shadow().taps[1]);
+      old_bank = 1'(banks.bank_sel);
       written = 32'($urandom_range(1000, 0) - 500);
       @(posedge fabric_clk);
       push_delay = 0.0;
       while (fabric_period + offset + push_delay < 0.0) push_delay += fabric_period;
       reset_delay = push_delay + fabric_period + offset;
-      t = make(REG_SHADOW_TAP + 4, write, written, 3'd2);
+      t = make((operation == 2) ? REG_SWAP : REG_SHADOW_TAP + 4, write, written, 3'd2);
+
+      // Offer the swap's bank to the output check until the outcome is known
+      epoch = -1;
+      if (operation == 2) begin
+        epoch_coefs.push_back(banks.shadow().copy());
+        epoch_first_word.push_back(word_count - 1 - LATENCY_WORDS);
+        epoch_last_word.push_back(MAX_WORDS);
+        epoch_strict.push_back(0);
+        epoch = epoch_coefs.size() - 1;
+      end
       fork
         begin
           #(push_delay);
@@ -1557,33 +1613,7 @@ module tx_dpd_tb;
         end
       join
       await(t);
-      fall = (kind & RESET_CORE) ? core_fall_time : fabric_fall_time;
-      rise = fall + length;
-
-      // Judge the response
-      core_rule(t, fall, rise, core_okay, core_error);
-      fabric_rule(t, fall, rise, fabric_okay, fabric_error);
-      if (t.end_time < fall) begin
-        okay_allowed = 1;
-        error_allowed = 0;
-      end else if (kind == RESET_CORE) begin
-        okay_allowed = core_okay;
-        error_allowed = core_error;
-      end else if (kind == RESET_FABRIC) begin
-        okay_allowed = fabric_okay;
-        error_allowed = fabric_error;
-      end else begin
-        okay_allowed = core_okay & fabric_okay;
-        error_allowed = core_error | fabric_error;
-      end
-      if (t.error && !error_allowed) begin
-        fail($sformatf("%s with reset %0d at %0.1f ns from its address phase got ERROR (address %0.3f, end %0.3f, reset %0.3f to %0.3f)",
-                       write ? "write" : "read", kind, offset, t.address_time, t.end_time, fall, rise));
-      end
-      if (!t.error && !okay_allowed) begin
-        fail($sformatf("%s with reset %0d at %0.1f ns from its address phase got OKAY (address %0.3f, end %0.3f, reset %0.3f to %0.3f)",
-                       write ? "write" : "read", kind, offset, t.address_time, t.end_time, fall, rise));
-      end
+      judge_response(t, kind, $sformatf("%s with the reset at %0.1f ns from its address phase", what, offset));
       if (!t.error && !write && t.rdata !== old_value && !((kind & RESET_CORE) && t.rdata === 0)) begin
         fail($sformatf("read across reset %0d returned 0x%08h, expected 0x%08h", kind, t.rdata, old_value));
       end
@@ -1591,6 +1621,34 @@ module tx_dpd_tb;
       // Read the register back once the port is free again
       if (kind & RESET_CORE) settle_core();
       if (kind & RESET_FABRIC) settle_fabric();
+      if (operation == 2) begin
+        read_status(status);
+        toggled = (status[STATUS_BANK_SEL] != old_bank);
+        if (kind & RESET_CORE) begin
+          // The reset clears bank_sel, and only a swap whose address phase followed the reset can set it again
+          if (status[STATUS_BANK_SEL] !== 1'(!t.error && t.address_time > core_rise_time)) begin
+            fail($sformatf("bank_sel is %b after a swap that got %s across a core reset", status[STATUS_BANK_SEL], t.error ? "ERROR" : "OKAY"));
+          end
+          banks.bank_sel = int'(status[STATUS_BANK_SEL]);
+          if (banks.bank_sel == 1) tracker.swap();
+        end else begin
+          if (!t.error && !toggled) fail("bank_sel did not toggle on a swap that got OKAY across a fabric reset");
+          if (toggled) begin
+            banks.swap();
+            tracker.swap();
+            epoch_last_word[epoch] = word_count + 1;
+          end else if (out_epoch == epoch) begin
+            fail("output took the bank of a swap that never toggled bank_sel");
+          end else begin
+            void'(epoch_coefs.pop_back());
+            void'(epoch_first_word.pop_back());
+            void'(epoch_last_word.pop_back());
+            void'(epoch_strict.pop_back());
+          end
+        end
+        note($sformatf("swap with reset %0d at %0.1f ns got %s, bank_sel %0d", kind, offset, t.error ? "ERROR" : "OKAY", banks.bank_sel));
+        return;
+      end
       read_reg(REG_SHADOW_TAP + 4, value, OKAY);
       if (kind & RESET_CORE) begin
         if (value !== 0) fail($sformatf("shadow tap 1 reads 0x%08h after core reset", value));
@@ -1602,6 +1660,73 @@ module tx_dpd_tb;
         fail($sformatf("shadow tap 1 reads 0x%08h after fabric reset, expected 0x%08h", value, old_value));
       end
       banks.shadow().taps[1] = signed_field(value, 10);
+    endtask
+
+    // Read a block and the error sums back after a core reset, which keeps both
+    static task check_kept_memories(capture_block block, int index, pass_result result);
+      ahb_transfer sent [$];
+      ahb_transfer t;
+      logic [31:0] expected;
+      int picked [6];
+      int bad;
+      picked = '{0, 1, 2, 255, 256, 511};
+      foreach (picked[n]) begin
+        for (int h = 0; h < 2; h++) begin
+          t = make(MEMORY_TRANSMIT + 16'(index * 16'h1000 + 8 * picked[n] + 4 * h), 0, 0, 3'd2);
+          t.tag = picked[n];
+          t.half = h;
+          sent.push_back(t);
+          ahb_queue.push_back(t);
+        end
+      end
+      picked = '{0, 1, 63, 64, 126, 127};
+      foreach (picked[n]) begin
+        for (int h = 0; h < 2; h++) begin
+          t = make(MEMORY_OBSERVATION + 16'(index * 16'h400 + 8 * picked[n] + 4 * h), 0, 0, 3'd2);
+          t.tag = 1000 + picked[n];
+          t.half = h;
+          sent.push_back(t);
+          ahb_queue.push_back(t);
+        end
+      end
+      for (int i = 0; i < PATTERNS; i++) begin
+        if (!result.visited[i]) continue;
+        for (int h = 0; h < 2; h++) begin
+          t = make(MEMORY_SUMS + 16'(8 * i + 4 * h), 0, 0, 3'd2);
+          t.tag = 2000 + i;
+          t.half = h;
+          sent.push_back(t);
+          ahb_queue.push_back(t);
+        end
+      end
+      bad = 0;
+      foreach (sent[n]) begin
+        await(sent[n]);
+        check_response(sent[n], OKAY, "memory read after core reset");
+        if (sent[n].tag >= 2000) begin
+          if (sent[n].half == 0) expected = 32'(result.error_sum[sent[n].tag - 2000]);
+          else expected = {sent[n].rdata[31:16], 16'(result.count[sent[n].tag - 2000])};
+        end else if (sent[n].tag >= 1000) begin
+          expected = block.observation_half(sent[n].tag - 1000, sent[n].half);
+        end else begin
+          expected = block.transmit_half(sent[n].tag, sent[n].half);
+        end
+        if (sent[n].rdata !== expected) begin
+          bad++;
+          if (bad <= 4) fail($sformatf("0x%04h reads 0x%08h after core reset, expected 0x%08h as before it", sent[n].address, sent[n].rdata, expected));
+        end
+      end
+      if (bad > 4) fail($sformatf("%0d memory reads changed across the core reset", bad));
+      note($sformatf("capture block %0d and the error sums kept across the core reset, %0d reads", index, sent.size()));
+    endtask
+
+    // Program the shadow taps alone and swap them in, the table being zero after a core reset
+    static task swap_in_taps();
+      coef_set coefs;
+      coefs = random_coefs(120, 400, 0);
+      for (int k = 0; k < tap_count; k++) write_reg(REG_SHADOW_TAP + 16'(4 * k), 32'(coefs.taps[k]), OKAY);
+      banks.load_shadow(coefs);
+      swap_bank(OKAY, 0);
     endtask
 
     // Sustained workload with a capture and a pass
@@ -1771,7 +1896,9 @@ module tx_dpd_tb;
     // Alignment and adaptation at the ends of the symbol range
     static task test_align_ends();
       capture_block block;
-      deadline = 80000.0;
+      int flat_levels [2];
+      deadline = 100000.0;
+      flat_levels = '{-6, 5};
       start_nominal(TRAFFIC_IDLE);
       set_references(40);
       monitor_on = 1;
@@ -1814,6 +1941,32 @@ module tx_dpd_tb;
       pass_finish(1);
       symbol_mode = SYMBOLS_RANDOM;
       wait_words(200);
+
+      // Peak on lag p+1, the last lag that the peak search compares
+      set_adapt_shift(4, 8);
+      set_observation(12, 5, 13);
+      wait_words(100);
+      capture_start(0, tracker.choose(0, 0));
+      capture_wait();
+      capture_model(block, 0);
+      pass_start(block, capture_index);
+      if (expected_pass.lag != 13) fail($sformatf("model finds lag %0d at phase 12, the monitor gives 13", expected_pass.lag));
+      pass_finish(0);
+
+      // A constant monitor level of each sign, so that one lag summing a wrong level or product stands out as the peak
+      monitor_flat = 1;
+      foreach (flat_levels[n]) begin
+        monitor_level = flat_levels[n];
+        note($sformatf("monitor held at a constant %0d", monitor_level));
+        set_observation(n ? 25 : 4, 5, 0);
+        wait_words(20);
+        capture_start(0, tracker.choose(0, 0));
+        capture_wait();
+        capture_model(block, 0);
+        pass_start(block, capture_index);
+        pass_finish(0);
+      end
+      monitor_flat = 0;
       traffic_mode = TRAFFIC_IDLE;
     endtask
 
@@ -2220,13 +2373,31 @@ module tx_dpd_tb;
       logic [31:0] value;
       logic [31:0] status;
       coef_set coefs;
+      capture_block kept_block;
+      pass_result kept_pass;
       real offset;
-      deadline = 90000.0;
+      int lone_word;
+      logic [255:0] echoes [$];
+      bit counted;
+      bit uncounted;
+      deadline = 120000.0;
       start_nominal(TRAFFIC_LINE);
+      set_references(40);
       set_observation(11, 8, 0);
+      monitor_on = 1;
       write_reg(REG_SCRATCH, 32'h5CA7_C0DE, OKAY);
       model_scratch = 32'h5CA7_C0DE;
       wait_words(300);
+
+      // Fill a block and the error sums for the reset to keep
+      capture_start(0, 0);
+      capture_wait();
+      capture_model(kept_block, 0);
+      pass_start(kept_block, 0);
+      pass_finish(0);
+      kept_pass = expected_pass;
+      monitor_on = 0;
+      wait_words(20);
 
       // Reset in mid-traffic
       note("core reset in mid-traffic");
@@ -2266,6 +2437,7 @@ module tx_dpd_tb;
       check_reg(REG_HOST_STATUS, 0, "HOST_STATUS after core reset");
       check_core_reset_values();
       if (obs_phase !== 5'd0) fail("obs_phase is not 0 after core reset");
+      check_kept_memories(kept_block, 0, kept_pass);
       wait_words(20);
       read_status(status);
       if (!status[STATUS_FILL_DONE]) fail("fill is not done after 20 words");
@@ -2296,6 +2468,59 @@ module tx_dpd_tb;
       traffic_mode = TRAFFIC_LINE;
       wait_words(200);
 
+      // Lone word in cycle 1 to 4 after a 16 ns reset, then new taps before traffic resumes
+      // The taps go live before the second word reaches S2, so the echoes show which word the fill counted first.
+      for (int cycle = 1; cycle <= 4; cycle++) begin
+        note($sformatf("16 ns core reset, a lone word in cycle %0d after it ends", cycle));
+        traffic_mode = TRAFFIC_IDLE;
+        wait_core(12);
+        @(posedge core_clk);
+        #(0.3);
+        core_rst_n = 1'b0;
+        core_fall_time = $realtime;
+        #(16.0);
+        core_rst_n = 1'b1;
+        core_rise_time = $realtime;
+        repeat (cycle - 1) @(posedge core_clk);
+        traffic_mode = TRAFFIC_FULL;
+        @(negedge core_clk);
+        #(0.1);
+        traffic_mode = TRAFFIC_IDLE;
+        lone_word = word_count - 1;
+        @(posedge core_clk);
+        #(0.1);
+        if (word_rise[lone_word] != cycle) fail($sformatf("bench placed the lone word in cycle %0d, not %0d", word_rise[lone_word], cycle));
+        settle_core();
+        read_status(status);
+        if (status[STATUS_FILL_DONE]) fail("fill is done after one word");
+        swap_in_taps();
+
+        // Collect the echoes of the next nine words
+        traffic_mode = TRAFFIC_FULL;
+        echoes.delete();
+        while (echoes.size() < 9) begin
+          @(negedge core_clk);
+          if (dac_valid) echoes.push_back(dac_code);
+        end
+        traffic_mode = TRAFFIC_IDLE;
+
+        // Echo k belongs to word lone+1+k and carries the codes of word lone+k-4 once the fill is over
+        counted = 1;
+        uncounted = 1;
+        foreach (echoes[k]) begin
+          if (echoes[k] !== ((k < 5) ? MID_SCALE : expected_codes(lone_word + k - 4, epoch_coefs.size() - 1))) counted = 0;
+          if (echoes[k] !== ((k < 6) ? MID_SCALE : expected_codes(lone_word + k - 4, epoch_coefs.size() - 1))) uncounted = 0;
+        end
+        if (!counted && !uncounted) fail($sformatf("echoes after a lone word in cycle %0d fit neither fill count", cycle));
+        if (cycle >= 4 && !counted) fail("the fill did not count a word taken in the fourth cycle after the reset");
+        if (counted) note($sformatf("the fill counted the lone word in cycle %0d", cycle));
+        else note($sformatf("the fill did not count the lone word in cycle %0d", cycle));
+        read_status(status);
+        if (!status[STATUS_FILL_DONE]) fail("fill is not done after ten words");
+      end
+      traffic_mode = TRAFFIC_LINE;
+      wait_words(100);
+
       // Reset in each phase of a host transfer
       note("core reset across each phase of a core-side transfer");
       check_alive("before the sweep");
@@ -2324,7 +2549,10 @@ module tx_dpd_tb;
       real offset;
       logic [31:0] old_ref;
       logic [31:0] new_ref;
-      deadline = 80000.0;
+      int checked_before;
+      int missed_before;
+      int first_after;
+      deadline = 90000.0;
       start_nominal(TRAFFIC_IDLE);
       set_references(40);
       set_observation(5, 5, 12);
@@ -2455,6 +2683,42 @@ module tx_dpd_tb;
       end
       check_alive("after fabric reset");
 
+      // Words in every cycle through a 16 ns fabric reset during a capture, the first core cycle after it included
+      note("16 ns fabric reset under full traffic during a capture");
+      traffic_mode = TRAFFIC_FULL;
+      capture_start(0, tracker.choose(0, 0));
+      wait_words(100);
+      checked_before = correct_words;
+      missed_before = checked_words - correct_words;
+      @(posedge core_clk);
+      #(0.2);
+      fabric_rst_n = 1'b0;
+      fabric_fall_time = $realtime;
+      #(16.0);
+      fabric_rst_n = 1'b1;
+      fabric_rise_time = $realtime;
+      first_after = word_count;
+      @(posedge core_clk);
+      #(0.1);
+      if (word_count <= first_after || word_time[first_after] - fabric_rise_time > core_period) fail("bench missed the first core cycle after the fabric reset");
+      settle_fabric();
+      model_scratch = 0;
+      capture_wait();
+      capture_model(block, 0);
+      if (first_after - capture_first < 0 || first_after - capture_first >= CAPTURE_WORDS) begin
+        fail("the word after the fabric reset is outside the captured block");
+      end else begin
+        for (int h = 0; h < 2; h++) begin
+          read_reg(MEMORY_TRANSMIT + 16'(capture_index * 16'h1000 + 8 * (first_after - capture_first) + 4 * h), value, OKAY);
+          if (value !== words[first_after][32 * h +: 32]) fail($sformatf("captured word after the fabric reset reads 0x%08h in half %0d, expected 0x%08h", value, h, words[first_after][32 * h +: 32]));
+        end
+      end
+      if (correct_words - checked_before < 400) fail($sformatf("only %0d words checked across the fabric reset", correct_words - checked_before));
+      if (checked_words - correct_words != missed_before) fail($sformatf("%0d words across the fabric reset differ from the model", checked_words - correct_words - missed_before));
+      note($sformatf("word %0d, taken %0.2f ns after fabric_rst_n rose, coded and captured as transmit word %0d", first_after,
+                     word_time[first_after] - fabric_rise_time, first_after - capture_first));
+      traffic_mode = TRAFFIC_LINE;
+
       // Fabric reset across each nanosecond of a core-side transfer
       note("fabric reset across each phase of a core-side transfer");
       for (int n = 0; n < 32; n++) begin
@@ -2475,19 +2739,20 @@ module tx_dpd_tb;
       real fractions [4];
       int kinds [3];
       deadline = 120000.0;
-      fractions = '{0.3, 1.4, 2.6, 3.7};
+      fractions = '{0.15, 0.4, 0.65, 0.9};
       kinds = '{RESET_CORE, RESET_FABRIC, RESET_BOTH};
       start_nominal(TRAFFIC_LINE);
       check_alive("before the resets");
 
-      // Each reset in each cycle of a transfer
+      // Each reset in each core cycle of a transfer, from the reset ending one fabric cycle before the address phase
+      // to the acknowledge falling again, with a read, a write and a swap in turn
       foreach (kinds[k]) begin
-        note($sformatf("16 ns reset %0d across each cycle of a transfer", kinds[k]));
-        for (int n = 0; n < 12; n++) begin
-          offset = -20.0 + 4.0 * real'(n) + fractions[n % 4];
-          reset_across_transfer(kinds[k], offset, 16.0, n % 2);
+        note($sformatf("16 ns reset %0d across each core cycle of a transfer", kinds[k]));
+        for (int n = 0; n < 60; n++) begin
+          offset = -20.0 + real'(n) + fractions[(n / 3) % 4];
+          reset_across_transfer(kinds[k], offset, 16.0, n % 3);
           check_alive($sformatf("after reset %0d at %0.1f ns", kinds[k], offset));
-          if (kinds[k] & RESET_CORE) check_traffic_after($sformatf("after reset %0d at %0.1f ns", kinds[k], offset), 0);
+          if ((kinds[k] & RESET_CORE) && n % 6 == 5) check_traffic_after($sformatf("after reset %0d at %0.1f ns", kinds[k], offset), 0);
         end
       end
 
@@ -2549,6 +2814,147 @@ module tx_dpd_tb;
       settle_core();
       check_core_reset_values();
       check_traffic_after("after the core reset that followed a pass", 0);
+      traffic_mode = TRAFFIC_IDLE;
+    endtask
+
+    // Apply both resets apart by an offset, the core reset first when it is positive
+    static task reset_apart(int kind, real apart);
+      if (kind != RESET_BOTH || apart == 0.0) begin
+        reset_pulse(kind, 16.0);
+      end else begin
+        fork
+          begin
+            if (apart < 0.0) #(-apart);
+            reset_pulse(RESET_CORE, 16.0);
+          end
+          begin
+            if (apart > 0.0) #(apart);
+            reset_pulse(RESET_FABRIC, 16.0);
+          end
+        join
+      end
+    endtask
+
+    // Resets at their minimum length from random start states
+    static task test_reset_random();
+      capture_block block;
+      ahb_transfer stream [$];
+      ahb_transfer t;
+      logic [31:0] value;
+      int entries [$];
+      int old_entries [$];
+      int kind;
+      int start;
+      int entry;
+      int span;
+      real apart;
+      bit kept;
+      string states [4];
+      deadline = 200000.0;
+      states = '{"host idle", "capture running", "pass running", "shadow writes in flight"};
+      start_nominal(TRAFFIC_LINE);
+      set_references(40);
+      monitor_on = 1;
+      check_alive("before the resets");
+      for (int n = 0; n < 12; n++) begin
+        kind = 1 + n % 3;
+        start = n / 3;
+        apart = (kind == RESET_BOTH && n % 2 == 0) ? real'($urandom_range(24000, 0)) / 1000.0 - 12.0 : 0.0;
+
+        // Reach the start state
+        traffic_mode = TRAFFIC_LINE;
+        if (start == 1 || start == 2) begin
+          set_observation($urandom_range(31, 0), 5, $urandom_range(63, 0));
+          capture_start(0, tracker.choose(0, 0));
+        end
+        if (start == 2) begin
+          capture_wait();
+          capture_model(block, 0);
+          pass_start(block, capture_index);
+        end
+        stream.delete();
+        entries.delete();
+        old_entries.delete();
+        if (start == 3) begin
+          for (int i = 0; i < PATTERNS; i++) entries.push_back(i);
+          entries.shuffle();
+          entries = entries[0:15];
+          foreach (entries[m]) begin
+            old_entries.push_back(banks.shadow().entries[entries[m]]);
+            t = make(REG_SHADOW_TABLE + 16'(4 * entries[m]), 1, 32'($urandom_range(63, 0) - 32), 3'd2);
+            stream.push_back(t);
+            ahb_queue.push_back(t);
+          end
+        end
+        traffic_mode = $urandom_range(TRAFFIC_ALTERNATE, TRAFFIC_IDLE);
+        span = (start == 1) ? 600000 : (start == 2) ? 1100000 : (start == 3) ? 300000 : 40000;
+        #(real'($urandom_range(span, 0)) / 1000.0);
+        note($sformatf("16 ns reset %0d%s from %s, traffic mode %0d", kind, (apart != 0.0) ? $sformatf(" apart by %0.2f ns", apart) : "",
+                       states[start], traffic_mode));
+        reset_apart(kind, apart);
+        settle_core();
+        settle_fabric();
+        traffic_mode = TRAFFIC_LINE;
+
+        // Judge the writes in flight and read their entries back
+        foreach (stream[m]) begin
+          await(stream[m]);
+          judge_response(stream[m], kind, "shadow write in flight");
+        end
+        foreach (stream[m]) begin
+          read_reg(REG_SHADOW_TABLE + 16'(4 * entries[m]), value, OKAY);
+          entry = signed_field(value, 6);
+          if (kind & RESET_CORE) begin
+            if (!stream[m].error && stream[m].address_time > core_rise_time) kept = (value === stream[m].wdata);
+            else if (!(kind & RESET_FABRIC)) kept = (entry == 0);
+            else kept = (entry == 0 || value === stream[m].wdata);
+          end else begin
+            kept = (value === stream[m].wdata) || (stream[m].error && entry == old_entries[m]);
+          end
+          if (!kept || value !== 32'(entry)) begin
+            fail($sformatf("shadow table %0d reads 0x%08h after a write of 0x%08h that got %s across reset %0d", entries[m], value, stream[m].wdata,
+                           stream[m].error ? "ERROR" : "OKAY", kind));
+          end
+          banks.shadow().entries[entries[m]] = entry;
+        end
+
+        // Check what each reset clears and what it keeps
+        if (kind & RESET_FABRIC) begin
+          check_reg(REG_SCRATCH, 0, "SCRATCH after fabric reset");
+          model_scratch = 0;
+        end
+        if (kind & RESET_CORE) begin
+          check_reg(REG_HOST_STATUS, 0, "HOST_STATUS after core reset");
+          check_core_reset_values();
+          if (obs_phase !== 5'd0) fail("obs_phase is not 0 after core reset");
+        end else begin
+          check_reg(REG_OBS_PHASE, 32'(model_obs_phase), "OBS_PHASE after fabric reset");
+          check_reg(REG_OBS_DELAY, 32'(model_obs_delay), "OBS_DELAY after fabric reset");
+          check_reg(REG_ADAPT_SHIFT, model_adapt_shift, "ADAPT_SHIFT after fabric reset");
+          for (int c = 0; c < 4; c++) check_reg(REG_REF + 16'(4 * c), 32'(model_ref[c]), "REF after fabric reset");
+          if (start == 1) begin
+            capture_wait();
+            capture_model(block, 0);
+          end
+          if (start == 2) pass_finish(0);
+          check_bank(1, banks.active(), "active bank after fabric reset");
+        end
+
+        // Recover in full
+        check_alive($sformatf("after reset %0d from %s", kind, states[start]));
+        if (kind & RESET_CORE) begin
+          check_traffic_after($sformatf("after reset %0d from %s", kind, states[start]), 0);
+          if (start == 1 || start == 2) begin
+            set_observation($urandom_range(31, 0), 5, $urandom_range(63, 0));
+            capture_start(0, 0);
+            capture_wait();
+            capture_model(block, 0);
+            pass_start(block, 0);
+            pass_finish(0);
+          end
+        end
+      end
+      wait_words(100);
       traffic_mode = TRAFFIC_IDLE;
     endtask
 
@@ -2649,6 +3055,8 @@ module tx_dpd_tb;
     monitor_lag = 0;
     monitor_gain = 40;
     monitor_noise = 6;
+    monitor_flat = 0;
+    monitor_level = 0;
     core_edges = 0;
     rise_count = 0;
     reset_edges = 0;
@@ -2722,6 +3130,7 @@ module tx_dpd_tb;
       "core_reset": test_steps::test_core_reset();
       "fabric_reset": test_steps::test_fabric_reset();
       "reset_min": test_steps::test_reset_min();
+      "reset_random": test_steps::test_reset_random();
       "gaps": test_steps::test_gaps();
       default: fail($sformatf("no test named %s", test_name));
     endcase
