@@ -85,7 +85,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 # Final
 # The macros have abstracts only, so their GDS cells stay empty and are listed as such.
 export GDS_ALLOW_EMPTY = fake.*
-export PRE_FINAL_REPORT_TCL = $(LAYER_PARASITICS_FILE)
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Rebuild a stage when its own hook changes

@@ -1,20 +1,7 @@
 # Clock-pin slew repair and global route layer use
 
-# Take out the partial SRAM stacks. Where an M9 strap covers only the end of an SRAM pin, pdngen
-# lays two or three columns, whose M4 pads (96 nm tall and under 481 nm wide) break M4.W.3 and
-# whose three-column M7 pads (320 nm) break M7.W.3. The full four-column stacks carry every pin.
-set partial 0
-foreach net_name {VDD VSS} {
-  foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] && [$box getBlockVia] ne "NULL" && [regexp {^VIA[4-8][5-9]_1_[1-3]_} [[$box getBlockVia] getName]]} {
-        odb::dbSBox_destroy $box
-        incr partial
-      }
-    }
-  }
-}
-puts "Took out $partial vias of partial SRAM stacks"
+# Take out the partial SRAM stacks
+source [file join [file dirname [info script]] grid_cleanup.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

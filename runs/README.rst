@@ -22,6 +22,14 @@ route-1   route      5     n/r     n/r     n/r        0 (grt)   stopped   --    
 cts-2     clock tree 5     +43.1   n/r     +15.0      --        not run   50% util     cts_2.rst
 route-2   GDS        5     +23.0   0       -3.7 (FF)  0 (grt)   1         50% util     route_2.rst
 signoff-1 sign-off   5     +23.0   0       -3.7 (FF)  --        1         11,277       signoff_1.rst
+eco-1     ECO        5     +23.0   0       -3.4 (FF)  --        stopped   --           eco_1.rst
+grid-1    grid only  5     --      --      --         --        --        --           grid_trial.rst
+region-1  global pl. 5     --      --      --         diverged  not run   --           region_trial.rst
+region-2  global pl. 5     n/r     n/r     --         n/r       not run   --           region_trial.rst
+fan64     placement  5     -18.1   -237.7  -7.6 (idl) n/r       not run   78,311 cells route_3.rst
+route-3   placement  5     -16.2   -57.5   -7.6 (idl) n/r       not run   80,364 cells route_3.rst
+route-3   clock tree 5     +0.4    n/r     +15.0      --        not run   --           route_3.rst
+route-3   glob. rte  5     +0.1    n/r     n/r        0 (grt)   not run   --           route_3.rst
 ========= ========== ===== ======= ======= ========== ========= ========= ============ ===================
 
 Area at synthesis is standard-cell area without the macros. Area at

@@ -1,5 +1,5 @@
-grid-trial: power grid and via stacks
-=====================================
+grid-1: power grid and via stacks
+==================================
 
 signoff-1 failed drc on 8,341 M5.W.3 and 19 M7.W.2 markers in the grid's via
 stacks, and its static IR drop was 1.64% (11.5 mV) against the block's design
