@@ -153,10 +153,12 @@ Supplies
 --------
 
 The block's supply pins are its M9 straps. They run north to south over the
-core height, 1.0 um wide, one strap of each net every 5.4 um, with VDD 1.7 um
-clear of the VSS strap to its west. The grid settings give the width, spacing,
-pitch and the offset of 1.0 um from the core's left edge. MX leaves every
-strap where it is, so the straps of all eight instances line up in a column.
+core height. In route-2 they were 1.0 um wide, one strap of each net every
+5.4 um, with VDD 1.7 um clear of the VSS strap to its west. The grid of
+route-3 (flow/pdn.tcl) lays them 0.8 um wide, one strap of each net every
+2.7 um, 0.55 um apart, from an offset of 1.0 um from the core's left edge.
+MX leaves every strap where it is, so the straps of all eight instances line
+up in a column.
 
 =========== ======= ========================= ============= ==========
 Net         Straps  Centres (um)              Length (um)   Run
@@ -164,6 +166,9 @@ Net         Straps  Centres (um)              Length (um)   Run
 VSS         40      x = 2.08 + 5.4k, k 0..39  141.5         route-2
 VDD         39      x = 4.78 + 5.4k, k 0..38  141.5         route-2
 =========== ======= ========================= ============= ==========
+
+The table gives route-2's straps. route-3 is not yet routed, so its strap
+table will be read from its final database.
 
 Below the pins, 0.32 um M8 straps lie over the rails of their own net, and via
 stacks run from each M9 strap to the M1 and M2 rails and to the M4 supply
@@ -189,10 +194,12 @@ Power, workload at 1.0 GHz, TT (estimate)       73.9 mW              signoff-1
 of which macros, clock, leakage (estimate)      40.9, 8.9, 1.0 mW    signoff-1
 =============================================== ==================== ==========
 
-The drop figures of signoff-1 take the SRAMs at 3.0 mW per 256x64, 2.0 mW per
-128x64 and 2.5 mW for the register file, fed over the block's 39 VDD and 40
-VSS pins. The block is above its 1.5% with straps every 5.4 um, so the next
-grid has denser M9 straps. Expect the strap table above to change with it.
+In signoff-1 the register file drew 8.0 mW in the workload, and the worst
+drop was at its pins, with one VDD strap across its 8.36 um width and one V5
+cut in each SRAM via stack. With the grid of route-3, OpenROAD's static
+analysis on the placed database of route-2 read 5.1 mV (0.73%) at the same
+point, against 12.0 mV for route-2's grid in the same analysis (run grid-1,
+an estimate, not yet confirmed by sign-off).
 
 Clocks
 ------

@@ -30,6 +30,8 @@ fan64     placement  5     -18.1   -237.7  -7.6 (idl) n/r       not run   78,311
 route-3   placement  5     -16.2   -57.5   -7.6 (idl) n/r       not run   80,364 cells route_3.rst
 route-3   clock tree 5     +0.4    n/r     +15.0      --        not run   --           route_3.rst
 route-3   glob. rte  5     +0.1    n/r     n/r        0 (grt)   not run   --           route_3.rst
+route-3   det. route 5     --      --      --         --        stopped   --           route_3.rst
+gridcheck grid, drc  5     --      --      --         --        0 judged  --           gridcheck.rst
 ========= ========== ===== ======= ======= ========== ========= ========= ============ ===================
 
 Area at synthesis is standard-cell area without the macros. Area at

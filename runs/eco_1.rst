@@ -29,10 +29,21 @@ scan input that failed in signoff-1.
 The first try routed the whole block again: after the incremental global
 route every net had guides, and the detailed router read 820,191 of them,
 reached 982,139 violations at 30% of its first iteration and 34 GB, and was
-stopped. The stage now keeps the guides of the rerouted nets only, and the
-second try read 610 guides. It was stopped in the first iteration of
-detailed routing, after 10 minutes of pin access at 20 GB, to free memory
-for the detailed routing of route-3, so the repaired database was not
-completed or judged. ``make eco-finish`` (final report and GDS of the eco
-variant) was run once on a copy of route-2's routed database and wrote
-6_final.odb and 6_final.gds.
+stopped. The stage now keeps the guides of the rerouted nets only. The second
+and third tries read 610 guides, spent 10 minutes on pin access and about
+20 GB, and the third reached 982,140 violations at 30% of its first
+iteration, the same count as with every net guided. So the count does not
+come from the nets being routed: the router finds that many conflicts in the
+routing it reads back from the database. The cause was not found, and the
+third try was stopped, since the iteration would have rerouted the block.
+
+``make eco-finish`` (final report and GDS of the eco variant) was run once on
+a copy of route-2's routed database and wrote 6_final.odb and 6_final.gds.
+
+The ECO stage therefore works up to detailed routing and no further. Its
+repair with extracted wires is sound (the figures before repair equal
+signoff-1's), but no repaired database was routed or judged, and the hold
+and slew misses of signoff-1 stay open. Worth trying next: route the repaired
+cells from a DEF in a scratch session, as the kit notes describe, or compare
+the router's markers before any edit, to see which shapes it reads as
+conflicting.

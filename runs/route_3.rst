@@ -58,3 +58,20 @@ derating and the stacks (43.3% in route-2) and M5 17.6% (17.8%). Repair
 found 161 setup endpoints and 441 hold endpoints and inserted 391 hold
 buffers, for +0.1 ps of setup at SS with wires estimated from the global
 routes.
+
+Detailed routing
+----------------
+
+Detailed routing (12 threads) took 43 minutes for its first iteration and
+ended it with 34,734 violations, against 24 minutes and 23,552 in route-2.
+The machine was shared with other runs, and the router had 9 to 10 cores.
+The second iteration reached 27,174 violations at 40% after 34 minutes, so
+the whole route would have run past the end of the working session. It was
+stopped there, and the database after global routing (5_1_grt.odb) stays the
+starting point for the next detailed route. Before stopping, the grid of
+route-3 was judged by sign-off on a GDS streamed from that database (run
+gridcheck below).
+
+Why the first iteration left more violations than route-2 was not analysed.
+More cells (86,587 against 82,785) and the buffer chains of the fanout limit
+are the likely causes.
