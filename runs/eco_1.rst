@@ -33,9 +33,13 @@ stopped. The stage now keeps the guides of the rerouted nets only. The second
 and third tries read 610 guides, spent 10 minutes on pin access and about
 20 GB, and the third reached 982,140 violations at 30% of its first
 iteration, the same count as with every net guided. So the count does not
-come from the nets being routed: the router finds that many conflicts in the
-routing it reads back from the database. The cause was not found, and the
-third try was stopped, since the iteration would have rerouted the block.
+come from the nets being routed. A probe on an untouched copy of the routed
+database, with guides kept on five nets and no edit, read back 655
+violations at 30% of the first iteration. The conflicts therefore come from
+the stage's own edits before routing (the fillers taken out, the repair and
+legalization, or the incremental global route), and which one was not found.
+The third try was stopped, since the iteration would have rerouted the
+block.
 
 ``make eco-finish`` (final report and GDS of the eco variant) was run once on
 a copy of route-2's routed database and wrote 6_final.odb and 6_final.gds.
