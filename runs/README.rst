@@ -22,6 +22,9 @@ route-1   route      5     n/r     n/r     n/r        0 (grt)   stopped   --    
 cts-2     clock tree 5     +43.1   n/r     +15.0      --        not run   50% util     cts_2.rst
 route-2   GDS        5     +23.0   0       -3.7 (FF)  0 (grt)   1         50% util     route_2.rst
 signoff-1 sign-off   5     +23.0   0       -3.7 (FF)  --        1         11,277       signoff_1.rst
+synth-4   synthesis  5     --      --      --         --        --        9,830        synthesis_abc.rst
+synth-5   synthesis  5     --      --      --         --        --        9,518        synthesis_abc.rst
+place-abc placement  5     -24.7   -155.9  -10 (idl)  0.10      not run   14,433 (48%) synthesis_abc.rst
 eco-1     ECO        5     +23.0   0       -3.4 (FF)  --        stopped   --           eco_1.rst
 grid-1    grid only  5     --      --      --         --        --        --           grid_trial.rst
 region-1  global pl. 5     --      --      --         diverged  not run   --           region_trial.rst

@@ -33,9 +33,10 @@ things account for the excess, all of them read from the per-module figures
 of the unit syntheses. The 32 lanes take about 1,350 to 1,580 cells each,
 most of it the 64:1 table select, against the plan's datapath mean. The
 alignment correlator, with its 64 accumulators of 22 bits that the plan
-fixes, is about 17,600 cells. The ``-noabc`` mapping, which the flow needs
-for the adders to meet 1.0 GHz, uses simple cells where ABC would use complex
-ones. The limit ``cells = 100000`` allows 150,000 synthesized cells, so the
+fixes, is about 17,600 cells. The ``-noabc`` mapping uses simple cells where
+ABC would use complex ones. It was chosen in the belief that the adders need
+it to meet 1.0 GHz, which no run of this design had tested; synth-4 and
+synth-5 (synthesis_abc.rst) later showed that they do not. The limit ``cells = 100000`` allows 150,000 synthesized cells, so the
 size check is met, and the placed count is reported against 50,000 in the
 runs table.
 
