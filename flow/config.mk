@@ -64,6 +64,7 @@ export TX_DPD_MAX_FANOUT ?= 24
 export SLEW_MARGIN ?= 20
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export TX_DPD_PLACE_GRID_CHECK = 1
 
 # Clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
@@ -87,6 +88,21 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export GDS_ALLOW_EMPTY = fake.*
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CI variant
+# make ci builds the variant ci, which only CI uses. It reads the slow corner alone and keeps the
+# global placement of the scan stitch hook, so the place step finds every cell placed and skips its
+# own. It leaves out the improvement pass of detailed placement and the grid check of the repair
+# hook, which make check-place repeats after global_connect. The placed checks judge constraints,
+# legality, supplies, floorplan and taps, and none of these settings changes what they judge.
+ifeq ($(FLOW_VARIANT),ci)
+export CORNERS = WC
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS = -incremental
+export ENABLE_DPO = 0
+export TX_DPD_PLACE_GRID_CHECK = 0
+endif
 
 # Rebuild a stage when its own hook changes
 STAGE_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)

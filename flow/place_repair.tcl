@@ -13,8 +13,10 @@ optimize_mirroring
 check_placement -verbose
 
 # Check that every placed cell reaches the grid
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $::env(REPORTS_DIR)/3_grid_$net.rpt
+if {$::env(TX_DPD_PLACE_GRID_CHECK)} {
+  foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $::env(REPORTS_DIR)/3_grid_$net.rpt
+  }
 }
 
 # Join the repair buffers to the supplies

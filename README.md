@@ -92,10 +92,15 @@ repository. Only SIGNOFF PASS from it counts as signed off.
 | `make *-fault` | Shows each own check failing on a broken input (floorplan, physical report and its word-valid and bank-select check, scan, reset, views) |
 | `make early` | `signoff run --early` on the placed database |
 | `make picture` | Draws doc/tx_dpd_layout.png from the final database |
-| `make ci` | What CI runs: the test command, the flow through placement and the placed checks, in about 45 minutes on four threads |
+| `make ci` | What CI runs: the test command, the flow through placement in the variant ci, and the placed checks, in about 20 minutes on four threads |
 
 `make signoff` takes about four hours on 14 threads, most of it detailed
-routing, and has not yet been run whole from a clean checkout. Make build/ a link to a folder outside the checkout if you want the
+routing, and has not yet been run whole from a clean checkout. `make ci`
+builds its own flow variant, ci, which reads the slow corner alone and keeps
+the global placement made for scan stitching. Its netlist, floorplan and scan
+chains are those of the sign-off flow and its checks are the same, but its
+placed timing is not, so take placed figures from `make place`. Make build/ a
+link to a folder outside the checkout if you want the
 results kept apart. tx_dpd is one flat level, so there is no hierarchy to
 time flat, and no partition has views of its own.
 
