@@ -162,8 +162,14 @@ eco:
 	$(ORFS) route
 	mkdir -p $(ECO_RESULTS)
 	cd $(RESULTS) && cp $(ECO_COPIES) $(ECO_RESULTS)/
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
+		ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef ECO_LABEL="before repair"
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+		ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_5_eco_after ECO_SPEF=$(ECO_RESULTS)/5_5_eco_after.spef \
+		ECO_LABEL="after repair"
 	$(MAKE) eco-finish
 
 eco-finish:
@@ -175,12 +181,15 @@ eco-finish:
 OWN_CHECKS = physical-report physical-report-fault physical-report-valid-bank-fault scan-sim scan-sim-fault \
 	reset-sim reset-sim-fault
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) eco
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/tx_dpd.toml -D variant=$(ECO_VARIANT) -j $(THREADS) || status=1; \
+	signoff run signoff/tx_dpd.toml -D variant=$(ECO_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan || status=1; \
 	$(MAKE) -k own-checks FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	$(MAKE) -k views views-check views-fault FLOW_VARIANT=$(ECO_VARIANT) || status=1; \

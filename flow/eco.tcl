@@ -7,27 +7,14 @@ set block [ord::get_db_block]
 set eco_dir $::env(ECO_RESULTS_DIR)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Time the routed wires at both corners. The kit has one set of extraction rules, so the same
-# SPEF is read for each corner.
-proc extract_routed {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {WC BC} {
-    read_spef -corner $corner $spef
-  }
+# Time the routed wires at both corners from the SPEF of the extraction session. Extraction in
+# this session would rewrite the wires without the router's patches, and the router would then
+# read every one of them as a violation.
+foreach corner {WC BC} {
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
-
-proc report_state {label} {
-  puts "ECO $label"
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-  report_tns -digits 1
-  puts "ECO $label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-}
-
-extract_routed $eco_dir/5_4_eco_before.spef
-report_state "before repair"
+puts "ECO before repair: [sta::max_slew_violation_count] slew and\
+  [sta::max_capacitance_violation_count] capacitance violations"
 
 # Record every cell and its master, so that only new and resized cells move
 set before [dict create]
@@ -88,14 +75,14 @@ foreach net [$block getNets] {
     $net clearGuides
   }
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+if {[dict size $nets] > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+}
 
 # Fill the rows again and connect the supplies of the new cells
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Judge the repaired wires and save the database
-extract_routed $eco_dir/5_4_eco_after.spef
-report_state "after repair"
+# The extraction session judges the saved database
 orfs_write_db $eco_dir/5_route.odb
