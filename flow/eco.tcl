@@ -27,6 +27,15 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+
+# repair_design leaves a net under case analysis alone, so the scan_en tree gets a repair of its
+# own with the case released. route-3 came out of routing with HB3xp67 buffers in that tree and
+# slews up to 1 ns on the scan flops' SE pins.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+puts "ECO after the scan_en repair: [sta::max_slew_violation_count] slew and\
+  [sta::max_capacitance_violation_count] capacitance violations"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 
