@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set eco_dir $::env(ECO_RESULTS_DIR)
 set hold_margin $::env(ECO_HOLD_MARGIN)
