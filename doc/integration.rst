@@ -10,15 +10,17 @@ over the whole block. This guide covers what you need to place, supply, clock,
 constrain and test the eight instances. The ports and registers themselves
 are specified in the interface specification.
 
-Every figure names the run it comes from. route-2 is the routed database, and
-signoff-1 is the sign-off run that judged it. A figure marked route-2 comes
-from the run record, from the physical report on the final database, or, where
-marked route-2 STA, from static timing on that database in OpenROAD with the
-corner's kit libraries, the extracted parasitics and the mode's constraints.
-Every route-2 and signoff-1 figure will be renewed from the final database.
-The outline, pins and grid are given by the rules that place them as well as
-by their route-2 positions, so that the next floorplan can be read off the
-same rules.
+Every figure names the run it comes from. route-2 and route-3 are routed
+databases, and signoff-1 and signoff-2 are the sign-off runs that judged
+them; route-3 carries the present grid and floorplan. A figure marked route-2
+or route-3 comes from the run record, from the physical report on the final
+database, or, where marked STA, from static timing on that database in
+OpenROAD with the corner's kit libraries, the extracted parasitics and the
+mode's constraints. The figures of signoff-2 given here (supplies, IR drop,
+power, clock insertion, port registers, slack) are renewed; the rest still
+come from route-2 and will be renewed from the final database. The outline,
+pins and grid are given by the rules that place them as well as by their
+positions, so that the next floorplan can be read off the same rules.
 
 Outline
 -------
@@ -153,22 +155,18 @@ Supplies
 --------
 
 The block's supply pins are its M9 straps. They run north to south over the
-core height. In route-2 they were 1.0 um wide, one strap of each net every
-5.4 um, with VDD 1.7 um clear of the VSS strap to its west. The grid of
-route-3 (flow/pdn.tcl) lays them 0.8 um wide, one strap of each net every
-2.7 um, 0.55 um apart, from an offset of 1.0 um from the core's left edge.
-MX leaves every strap where it is, so the straps of all eight instances line
-up in a column.
+core height, 0.8 um wide, one strap of each net every 2.7 um, 0.55 um apart
+(flow/pdn.tcl). MX leaves every strap where it is, so the straps of all eight
+instances line up in a column. route-2 had 1.0 um straps every 5.4 um.
 
 =========== ======= ========================= ============= ==========
 Net         Straps  Centres (um)              Length (um)   Run
 =========== ======= ========================= ============= ==========
-VSS         40      x = 2.08 + 5.4k, k 0..39  141.5         route-2
-VDD         39      x = 4.78 + 5.4k, k 0..38  141.5         route-2
+VSS         79      x = 2.08 + 2.7k, k 0..78  141.5         route-3
+VDD         79      x = 3.43 + 2.7k, k 0..78  141.5         route-3
 =========== ======= ========================= ============= ==========
 
-The table gives route-2's straps. route-3 is not yet routed, so its strap
-table will be read from its final database.
+The table is read from the abstract LEF of route-3 (make views).
 
 Below the pins, 0.32 um M8 straps lie over the rails of their own net, and via
 stacks run from each M9 strap to the M1 and M2 rails and to the M4 supply
@@ -187,19 +185,18 @@ Figure                                          Value                Run
 =============================================== ==================== ==========
 Limit per rail                                  3% (21 mV)           specification
 Block share, design                             1.5% (10.5 mV)       design plan
-Block drop on the worse rail (estimate)         1.64% (11.5 mV)      signoff-1
-Left for the module at that drop (estimate)     1.36% (9.5 mV)       signoff-1
-Flow's static drop at SS, no SRAM power         1.80% VDD, 1.88% VSS route-2
-Power, workload at 1.0 GHz, TT (estimate)       73.9 mW              signoff-1
-of which macros, clock, leakage (estimate)      40.9, 8.9, 1.0 mW    signoff-1
+Block drop on the worse rail (estimate)         0.69% (4.85 mV)      signoff-2
+Left for the module at that drop (estimate)     2.31% (16.2 mV)      signoff-2
+Block drop with route-2's grid (estimate)       1.64% (11.5 mV)      signoff-1
+Power, workload at 1.0 GHz, TT (estimate)       74.9 mW              signoff-2
+of which macros, clock, leakage (estimate)      40.9, 9.0, 1.0 mW    signoff-2
 =============================================== ==================== ==========
 
 In signoff-1 the register file drew 8.0 mW in the workload, and the worst
 drop was at its pins, with one VDD strap across its 8.36 um width and one V5
-cut in each SRAM via stack. With the grid of route-3, OpenROAD's static
-analysis on the placed database of route-2 read 5.1 mV (0.73%) at the same
-point, against 12.0 mV for route-2's grid in the same analysis (run grid-1,
-an estimate, not yet confirmed by sign-off).
+cut in each SRAM via stack. route-3's grid puts three straps of each net
+across it and four V5 cuts in each stack, and signoff-2 read 0.69% on the
+worse rail, with the SRAM powers as fixed figures.
 
 Clocks
 ------
@@ -212,12 +209,12 @@ BUFx4 driving cell that the constraints put on each clock port.
 Clock, mode    Corner Regs  Registers min/mean/max   Skew  SRAM clock pins          Run
                             (ps)                     (ps)  (ps)
 ============== ====== ===== ======================== ===== ======================== ==========
-core_clk func  SS     9,902 272.0 / 320.4 / 370.7    98.7  350.7 to 369.2           route-2
-core_clk func  FF     9,902 157.2 / 187.5 / 225.4    68.2  203.6 to 215.3           route-2
-core_clk shift SS     3,186 278.3 / 316.0 / 339.5    61.2  350.7 to 369.2           route-2
-core_clk shift FF     3,186 165.8 / 185.5 / 202.0    36.2  203.6 to 215.3           route-2
-fabric_clk     SS     114   95.5 / 97.2 / 98.8       3.2   none                     route-2
-fabric_clk     FF     114   55.3 / 56.7 / 58.2       2.9   none                     route-2
+core_clk func  SS     9,902 284.4 / 314.3 / 374.7    90.3  357.8 to 377.0           signoff-2
+core_clk func  FF     9,902 168.1 / 184.1 / 217.6    49.5  206.2 to 220.8           signoff-2
+core_clk shift SS     3,186 301.6 / 317.6 / 340.2    38.6  357.8 to 377.0           signoff-2
+core_clk shift FF     3,186 174.9 / 185.9 / 203.0    28.1  206.2 to 220.8           signoff-2
+fabric_clk     SS     114   98.4 / 99.5 / 100.9      2.5   none                     signoff-2
+fabric_clk     FF     114   56.7 / 57.4 / 58.8       2.1   none                     signoff-2
 ============== ====== ===== ======================== ===== ======================== ==========
 
 In shift mode only the registers outside the clock gates are counted, because
@@ -225,17 +222,17 @@ the timer gives the others no clock edge while the gates are held open.
 
 The port budgets count from the mean register arrival inside the block, not
 from the clock pin. Balance each instance's ``core_clk`` pin as a sink with
-that insertion, 320.4 ps at SS and 187.5 ps at FF (route-2), against the
+that insertion, 314.3 ps at SS and 184.1 ps at FF (signoff-2), against the
 module registers that drive ``sym_data``, ``sym_valid``, ``obs_sample`` and
 ``obs_valid`` and that capture ``dac_code``, ``dac_valid`` and ``obs_phase``.
-The insertion shrinks by 132.9 ps from SS to FF, so balance at each corner
+The insertion shrinks by 130.2 ps from SS to FF, so balance at each corner
 with the block's own timing model instead of one fixed figure. Balance
-``fabric_clk`` the same way against the host fabric, at 97.2 ps at SS and
-56.7 ps at FF (route-2). The two clocks are asynchronous, so they need no
+``fabric_clk`` the same way against the host fabric, at 99.5 ps at SS and
+57.4 ps at FF (signoff-2). The two clocks are asynchronous, so they need no
 balance between them.
 
 Inside the block every port register lies within 50 ps of its clock's mean
-arrival (farthest +49.5 ps at SS, +36.1 ps at TT, +28.0 ps at FF, route-2),
+arrival (farthest +25.9 ps at SS, +21.2 ps at TT, +18.8 ps at FF, signoff-2),
 and the budgets below already include that spread. The timing models are
 written from an ideal edge at the clock port, without the driving cell, and
 their mean arrivals are listed with the views.
@@ -429,13 +426,16 @@ uncertainty and 5% early derate.
 Paths, func mode                               SS (ps)        FF (ps)        Run
 ============================================== ============== ============== ============
 Register to register                           +24.5          +3.1           route-2 STA
-Every path                                     +20.4          -3.7           signoff-1
-From the word-valid and bank-select registers  +43.1          +12.9          route-2
+Every path                                     +22.3          -6.6           signoff-2
+From the word-valid and bank-select registers  +42.8          +17.4          signoff-2
 Symbol, observation and AHB inputs             +48.0, +48.8,  +14.5, +15.5,  route-2 STA
                                                +45.3          +14.8
 ============================================== ============== ============== ============
 
-Flat timing that adds more than 3.1 ps of hold pessimism at FF, such as a
+signoff-2's hold miss at FF (-6.6 ps) ends at an SRAM address pin, so it
+rests on the SRAM's typical view; it is open in the block and must be closed
+there, not in the module. Flat timing that adds more than 3.1 ps of hold
+pessimism at FF, such as a
 larger hold uncertainty or early derate, shows hold misses inside the block.
 Time the block from its models, or keep the module's extra hold margin below
 that figure.
@@ -447,8 +447,8 @@ The SRAMs have typical views only, and these figures rest on them:
 
 * every path into or out of an SRAM, which uses the same typical view at SS,
   TT and FF with a derate of 0.90 and 1.10 instead of the kit's 0.95 and 1.05,
-* the power (73.9 mW, of which 40.9 mW in the macros, signoff-1) and the
-  static drop (1.64%, signoff-1), which take the SRAM powers as fixed figures.
+* the power (74.9 mW, of which 40.9 mW in the macros, signoff-2) and the
+  static drop (0.69%, signoff-2), which take the SRAM powers as fixed figures.
 
 No port path passes through an SRAM (route-2 STA), so the port budgets and the
 timing models' port arcs do not rest on the SRAM views. The clock arrival at

@@ -34,12 +34,19 @@ route-3   placement  5     -16.2   -57.5   -7.6 (idl) n/r       not run   80,364
 route-3   clock tree 5     +0.4    n/r     +15.0      --        not run   --           route_3.rst
 route-3   glob. rte  5     +0.1    n/r     n/r        0 (grt)   not run   --           route_3.rst
 route-3   det. route 5     --      --      --         --        stopped   --           route_3.rst
+route-3   det. rte 2 5     -35.8   -95.5   -6.6 (FF)  --        0         --           route_3.rst
+eco-2     ECO        5     +2.5 e  n/r     n/r        --        stopped   --           eco_2.rst
+signoff-2 sign-off   5     -35.8   -95.5   -6.6 (FF)  --        0         11,607       signoff_2.rst
 gridcheck grid, drc  5     --      --      --         --        0 judged  --           gridcheck.rst
 ========= ========== ===== ======= ======= ========== ========= ========= ============ ===================
+
+The second detailed route of route-3 is timed from its extracted wires (the
+ECO's extraction session, SS and FF). eco-2's +2.5 e is the repair's own
+figure, with the new nets estimated, and that run was stopped in routing.
 
 Area at synthesis is standard-cell area without the macros. Area at
 placement is the flow's design area, cells and macros, with its utilization.
 
 runs/signoff.csv is generated: ``signoff run signoff/tx_dpd.toml --record``
-writes it from the run's main figures (run signoff-1), and later runs are
-compared with it.
+writes it from the run's main figures (run signoff-2, which renewed those of
+signoff-1), and later runs are compared with it.

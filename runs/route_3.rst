@@ -62,16 +62,73 @@ routes.
 Detailed routing
 ----------------
 
-Detailed routing (12 threads) took 43 minutes for its first iteration and
+The first try (12 threads) took 43 minutes for its first iteration and
 ended it with 34,734 violations, against 24 minutes and 23,552 in route-2.
-The machine was shared with other runs, and the router had 9 to 10 cores.
-The second iteration reached 27,174 violations at 40% after 34 minutes, so
-the whole route would have run past the end of the working session. It was
-stopped there, and the database after global routing (5_1_grt.odb) stays the
-starting point for the next detailed route. Before stopping, the grid of
-route-3 was judged by sign-off on a GDS streamed from that database (run
+The second iteration reached 27,174 violations at 40% after 34 minutes, and
+the try was stopped there, since the route would have run past the end of
+the working session. Before stopping, the grid of route-3 was judged by
+sign-off on a GDS streamed from the database after global routing (run
 gridcheck below).
 
-Why the first iteration left more violations than route-2 was not analysed.
-More cells (86,587 against 82,785) and the buffer chains of the fanout limit
-are the likely causes.
+The second try started again from the saved 5_1_grt.odb in the same clone
+(13 threads). The clone had been updated after its placement, and two hook
+files that the flow's make rules tie to the placement stages had changed
+without changing what they do (the fanout limit and the grid check became
+variables with the values they had before). Their results were touched in
+stage order, so that make planned detailed routing and nothing before it;
+make -n showed that. The route converged:
+
+========== ============ ============= ==========
+Iteration  Violations   Elapsed       Peak memory
+========== ============ ============= ==========
+0          34,734       35 min 37 s   30.5 GB
+1          8,249        46 min 51 s   33.6 GB
+2          5,763        42 min 42 s   33.6 GB
+3          284          25 min 16 s   33.6 GB
+4          0            7 min 32 s    33.6 GB
+========== ============ ============= ==========
+
+Detailed routing took 2 h 38 min (9,837 s) in all, against 1 h 45 min for
+route-2, and left 595,230 um of wire (M2 118,796, M3 173,093, M4 172,269,
+M5 54,244, M6 74,511, M7 2,314) and 969,882 vias.
+
+Routed timing
+~~~~~~~~~~~~~
+
+Extracted and timed in the ECO's extraction session, the routed database
+read -35.8 ps of setup at SS (TNS -95.5 ps, 12 endpoints), -6.6 ps of hold
+at FF and 2,028 pins over the slew limit, against +0.1 ps estimated at
+global routing. runs/eco_2.rst gives the causes: the scan_en tree built from
+barred HB3xp67 cells, and the broadcast buffer chains. The sign-off run of
+this database is signoff-2 (runs/signoff_2.rst).
+
+Why the router works harder than in route-2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both tries gave the same counts. After the second iteration the violations by layer were,
+against route-2 after the same iteration:
+
+============================= ========= =========
+After the second iteration    route-2   route-3
+============================= ========= =========
+All violations                2,798     8,249
+M6 metal spacing              45        4,839
+Everything else               2,753     3,410
+============================= ========= =========
+
+So the extra work is on M6, and the cause is the grid's stacks. Read from
+5_1_grt.odb, every rail stack carries two M6 shapes, 54 by 32 nm from the
+M6-M7 via and 46 by 54 nm from the M5-M6 via, so each stack holds a pad
+54 nm tall on a layer of 32 nm wires at a 64 nm pitch. The rails lie every
+270 nm, which is no multiple of the 64 nm track pitch, so a pad sits off the
+tracks and takes two of them (a wire needs 75 nm between its centre and the
+pad's). Each net has a stack column every 2.7 um and a stack every 540 nm
+along it, and the VSS column 1.35 um away blocks two other tracks. A
+horizontal M6 wire that crosses both columns therefore keeps about 4.4 of
+every 8.4 tracks. Global routing counts the pads' area in each tile and saw
+no overflow, but the detailed router has to find the free tracks, which
+change from row to row. A grid that keeps M6 out of most stacks would avoid
+this: M5 straps under the M9 straps, the rail stacks from M2 to M5 only, and
+stacks from M5 to M9 every few rows. It is not built yet.
+
+
