@@ -4,8 +4,9 @@ signoff-2: whole sign-off run on route-3
 ``signoff run signoff/tx_dpd.toml -D variant=base -j 13 --record`` (signoff
 1.6d) was run on route-3's routed database and GDS, in the clone that built
 route-3 from an empty build folder (flow and constraints as in commit
-488fb39, which differs from the placement commit d49c731 only in files that
-do not change the placed, routed or finished design; RTL as in f775f2b). It
+488fb39, which differs from c1e10e7, the commit that built route-3 up to
+global routing, only in files that do not change the placed, routed or
+finished design; RTL as in f775f2b). It
 was not reached through ``make signoff``, whose ECO stage was stopped in its
 incremental route (runs/eco_2.rst), so this is the database without the ECO.
 The final report and GDS came from ``make finish`` (6_1_fill, 6_report,
