@@ -38,3 +38,18 @@ measured on the block, or buffers at those pins in the layout, and neither
 was done. The models cover func only, so scan_en has no arc. ``make
 views-fault`` showed the check failing on a 3 ps shift of one setup value, on
 the SS model given as FF, and on a LEF pin moved 10 um inside.
+
+On route-3
+----------
+
+``make views views-check views-fault FLOW_VARIANT=base`` ran again on route-3's
+final database, the one that signoff-2 judged. Input setup and hold at SS and
+FF, the unloaded clock-to-output and the LEF (size, 474 pins with 630 shapes,
+sides, layers M4, M5 and M9 with obstructions on M1 to M8) matched exactly.
+The same two items failed: clock-to-output at the constraints' load (1 of 624
+arcs at SS, worst scan_out[8] fall 449.85 ps in the model against 454.59 ps
+in the block; 19 at FF, worst 261.61 against 267.61 ps) and the early
+clock-to-output (all 624 arcs, worst scan_out[11] rise 417.77 against
+393.02 ps at SS). views-fault failed the check on the broken views as it
+should. The supply strap table of the integration guide is read from this
+LEF.
