@@ -93,3 +93,9 @@ Classes of signoff-1, closed and open
 * Setup and hold: open. Setup lost 36 ps between the estimate at global
   routing and the extracted wires; the ECO's repair recovers it, but its
   incremental route did not finish (runs/eco_2.rst).
+
+With the renewed pending list, ``signoff run --only slack,electrical``
+(-D variant=base, its own --out) on the same database read both checks as
+OPEN under their new rows. make views, views-check and views-fault ran on the
+same database; views-check failed the two items listed under views in
+signoff/pending (runs/views_1.rst).
