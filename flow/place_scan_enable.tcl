@@ -1,9 +1,5 @@
 # Scan enable tree and fanout limit
 
-# The resize step bars the platform's dont-use cells only after this hook, and without the bar the
-# fanout repair of scan_en took HB3xp67, whose slew on the routed tree reached 1 ns.
-set_dont_use $::env(DONT_USE_CELLS)
-
 # Limit fanout for every repair from here on. Routed select nets of fanout 100 from one buffer
 # came out at twice the slew that placement estimated, because the estimate leaves out the
 # resistance of the long branches and their pin vias.
