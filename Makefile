@@ -155,6 +155,8 @@ reset-sim-fault:
 ECO_VARIANT = eco
 ECO_RESULTS = $(WORK_HOME)/results/asap7/tx_dpd/$(ECO_VARIANT)
 ECO_HOLD_MARGIN ?= 8
+# The ECO route stops after this many passes; a route that has not converged by then is not one
+ECO_DRT_END_ITER ?= 20
 ECO_COPIES = 1_2_yosys.v 1_synth.sdc 5_route.sdc scan_chains.txt clock_period.txt mem.json
 
 .PHONY: eco eco-finish
@@ -165,7 +167,7 @@ eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
 		ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef ECO_LABEL="before repair"
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) \
 		ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco_after ECO_SPEF=$(ECO_RESULTS)/5_5_eco_after.spef \

@@ -69,24 +69,90 @@ foreach inst $changed {
     }
   }
 }
+set eco_nets [dict size $nets]
+
+# Route again the signal nets beside them too. A new or resized cell sits where other nets' wires
+# and pin vias already lie on M1 to M3, and the router keeps every net that still has wires, so
+# eco-2 read 3,334 spacing and short markers there after its first pass. A net counts as a
+# neighbour when one of its global-route guides on M1 to M3 overlaps a changed cell. Clock nets
+# keep their wires, so the tree's routed delays stay as they were.
+set pin_layers {}
+foreach name {M1 M2 M3} {
+  lappend pin_layers [[[ord::get_db_tech] findLayer $name] getId]
+}
+set boxes {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+# Bin the changed cells' boxes by gcell-sized tiles so each guide looks at a few boxes only
+set tile 2280
+set bins [dict create]
+foreach b $boxes {
+  lassign $b x0 y0 x1 y1
+  for {set i [expr {$x0 / $tile}]} {$i <= $x1 / $tile} {incr i} {
+    for {set j [expr {$y0 / $tile}]} {$j <= $y1 / $tile} {incr j} {
+      dict lappend bins "$i,$j" $b
+    }
+  }
+}
+set neighbours 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $nets [$net getName]]} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set hit 0
+  foreach guide [$net getGuides] {
+    if {[lsearch -exact $pin_layers [[$guide getLayer] getId]] < 0} {
+      continue
+    }
+    set g [$guide getBox]
+    set gx0 [$g xMin]; set gy0 [$g yMin]; set gx1 [$g xMax]; set gy1 [$g yMax]
+    for {set i [expr {$gx0 / $tile}]} {$i <= $gx1 / $tile && !$hit} {incr i} {
+      for {set j [expr {$gy0 / $tile}]} {$j <= $gy1 / $tile && !$hit} {incr j} {
+        if {![dict exists $bins "$i,$j"]} {
+          continue
+        }
+        foreach b [dict get $bins "$i,$j"] {
+          lassign $b x0 y0 x1 y1
+          if {$gx0 < $x1 && $x0 < $gx1 && $gy0 < $y1 && $y0 < $gy1} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      break
+    }
+  }
+  if {$hit} {
+    dict set nets [$net getName] $net
+    incr neighbours
+  }
+}
+
 foreach net [dict values $nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO rerouting [dict size $nets] nets"
+puts "ECO rerouting [dict size $nets] nets: $eco_nets on changed cells and $neighbours beside them"
 global_route -end_incremental
 
-# Keep the guides of the rerouted nets only. The router routes every net that has guides, so
-# with guides everywhere it would route the whole block again.
-foreach net [$block getNets] {
-  if {![dict exists $nets [$net getName]]} {
-    $net clearGuides
-  }
-}
+# Every net keeps its guides. With other nets routed, the router's first three passes route only
+# the nets without wires, and the later passes repair markers where they are.
 if {[dict size $nets] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(ECO_DRT_END_ITER)
+  set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $drc]]
+  close $drc
+  puts "ECO detailed route left $markers markers"
 }
 
 # Fill the rows again and connect the supplies of the new cells
