@@ -159,9 +159,16 @@ ECO_HOLD_MARGIN ?= 8
 ECO_DRT_END_ITER ?= 20
 ECO_COPIES = 1_2_yosys.v 1_synth.sdc 5_route.sdc scan_chains.txt clock_period.txt mem.json
 
+ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl
+ECO_DB = $(ECO_RESULTS)/6_final.gds
+
+# The ECO runs again only when the routed database or an ECO script is newer than its GDS
 .PHONY: eco eco-finish
 eco:
 	$(ORFS) route
+	$(MAKE) $(ECO_DB)
+
+$(ECO_DB): $(RESULTS)/5_route.odb $(ECO_SCRIPTS)
 	mkdir -p $(ECO_RESULTS)
 	cd $(RESULTS) && cp $(ECO_COPIES) $(ECO_RESULTS)/
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
@@ -174,7 +181,15 @@ eco:
 		ECO_LABEL="after repair"
 	$(MAKE) eco-finish
 
+# Setup margin on the routed ECO database by threshold-voltage swaps, which need no routing
+ECO_SETUP_MARGIN ?= 10
+
 eco-finish:
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
+		RUN_LOG_NAME_STEM=5_6_eco_vt ECO_SPEF=$(ECO_RESULTS)/5_5_eco_after.spef \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAPS=$(ECO_RESULTS)/5_6_eco_vt.txt
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt_apply.tcl \
+		RUN_LOG_NAME_STEM=5_6_eco_vt_apply ECO_SWAPS=$(ECO_RESULTS)/5_6_eco_vt.txt
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 

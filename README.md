@@ -87,7 +87,7 @@ repository. Only SIGNOFF PASS from it counts as signed off.
 |---|---|
 | `make test` | The test command: lock, design, bench, coverage and mutants in `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow stages, in build/flow |
-| `make eco` | Post-route ECO on the routed database: extraction and timing in a session of their own, repair of slew (the scan_en tree too), hold with an 8 ps margin and setup, legalization of the changed cells, incremental route, written as the variant eco; its incremental route has not yet finished on route-3, see runs/eco_2.rst |
+| `make eco` | Post-route ECO on the routed database: extraction and timing in a session of their own, repair of slew (the scan_en tree too), hold with an 8 ps margin and setup, legalization of the changed cells, incremental route of their nets and of the nets beside them, then threshold-voltage swaps for 10 ps of setup margin (no routing needed), written as the variant eco; it runs again only when the routed database or an ECO script changes |
 | `make signoff` | Rebuilds the design to GDS through the ECO, runs the whole `signoff run` on the eco variant, every own check below and the views |
 | `make views`, `make views-check`, `make views-fault` | Hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlists, SPEF, module SDC) in build/views, their comparison with the routed block, and the comparison failing on broken views |
 | `make check-place`, `make check-floorplan` | Constraints, legality, supplies, floorplan and scan targets of the placed design |
