@@ -216,3 +216,4 @@ own-checks: $(OWN_CHECKS)
 
 include mk/physrep.mk
 include mk/views.mk
+include mk/integration.mk
