@@ -209,7 +209,7 @@ signoff:
 	signoff run signoff/tx_dpd.toml -D variant=$(ECO_VARIANT) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan || status=1; \
 	$(MAKE) -k own-checks FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
-	$(MAKE) -k views views-check views-fault FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	$(MAKE) -k views views-check views-fault integration-figures FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
