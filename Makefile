@@ -150,25 +150,36 @@ reset-sim-fault:
 		--work $(GATESIM_FAULT)/reset > $(GATESIM_FAULT)/reset.out 2>&1
 	grep -E "FAIL: ahb_hreadyout" $(GATESIM_FAULT)/reset.out
 
-# Post-route ECO: repair hold, slew and setup on the routed database with extracted wires, route
-# the changes, and finish the repaired database as its own variant
+# Post-route ECO on the routed database, as its own variant. make signoff runs the flavour-swap
+# ECO, which needs no routing: threshold-voltage swaps for setup margin and for hold, chosen on the
+# extracted wires. make eco-route repairs slew, hold and setup with new and resized cells and routes
+# them incrementally; on route-3 its route stopped with DRT-1231 (runs/eco_3.rst).
 ECO_VARIANT = eco
 ECO_RESULTS = $(WORK_HOME)/results/asap7/tx_dpd/$(ECO_VARIANT)
 ECO_HOLD_MARGIN ?= 8
+ECO_SETUP_MARGIN ?= 10
 # The ECO route stops after this many passes; a route that has not converged by then is not one
 ECO_DRT_END_ITER ?= 20
 ECO_COPIES = 1_2_yosys.v 1_synth.sdc 5_route.sdc scan_chains.txt clock_period.txt mem.json
-
-ECO_SCRIPTS = flow/eco.tcl flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl
+ECO_SCRIPTS = flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl
 ECO_DB = $(ECO_RESULTS)/6_final.gds
 
 # The ECO runs again only when the routed database or an ECO script is newer than its GDS
-.PHONY: eco eco-finish
+.PHONY: eco eco-route eco-finish
 eco:
 	$(ORFS) route
 	$(MAKE) $(ECO_DB)
 
 $(ECO_DB): $(RESULTS)/5_route.odb $(ECO_SCRIPTS)
+	mkdir -p $(ECO_RESULTS)
+	cd $(RESULTS) && cp $(ECO_COPIES) 5_route.odb $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_5_eco_after ECO_SPEF=$(ECO_RESULTS)/5_5_eco_after.spef \
+		ECO_LABEL="before the swaps"
+	$(MAKE) eco-finish
+
+eco-route:
+	$(ORFS) route
 	mkdir -p $(ECO_RESULTS)
 	cd $(RESULTS) && cp $(ECO_COPIES) $(ECO_RESULTS)/
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
@@ -181,15 +192,17 @@ $(ECO_DB): $(RESULTS)/5_route.odb $(ECO_SCRIPTS)
 		ECO_LABEL="after repair"
 	$(MAKE) eco-finish
 
-# Setup margin on the routed ECO database by threshold-voltage swaps, which need no routing
-ECO_SETUP_MARGIN ?= 10
-
+# Flavour swaps on the extracted wires of the ECO variant, then fill, reports and GDS
 eco-finish:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \
 		RUN_LOG_NAME_STEM=5_6_eco_vt ECO_SPEF=$(ECO_RESULTS)/5_5_eco_after.spef \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SWAPS=$(ECO_RESULTS)/5_6_eco_vt.txt
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_SWAPS=$(ECO_RESULTS)/5_6_eco_vt.txt
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt_apply.tcl \
 		RUN_LOG_NAME_STEM=5_6_eco_vt_apply ECO_SWAPS=$(ECO_RESULTS)/5_6_eco_vt.txt
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_7_eco_check ECO_SPEF=$(ECO_RESULTS)/5_7_eco_check.spef \
+		ECO_LABEL="after the swaps"
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 

@@ -54,6 +54,130 @@ foreach inst $held {
   $inst setDoNotTouch 0
 }
 
+# Hold by slower flavours on the data path, where setup allows
+proc barred {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc slower_flavour {name} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavour]} {
+    return ""
+  }
+  set index [lsearch {SL L R} $flavour]
+  if {$index == 2} {
+    return ""
+  }
+  set slower $base[lindex {SL L R} [expr {$index + 1}]]
+  if {[barred $slower] || [get_lib_cells -quiet */$slower] eq ""} {
+    return ""
+  }
+  return $slower
+}
+
+# A cell that drives a clock net is part of the tree, and slowing it moves every flop behind it
+proc drives_clock {inst} {
+  foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc worst_setup {} {
+  return [sta::format_time [sta::worst_slack_cmd max] 3]
+}
+
+proc worst_hold {} {
+  return [sta::format_time [sta::worst_slack_cmd min] 3]
+}
+
+proc endpoint_hold {pin} {
+  set ends [find_timing_paths -path_delay min -corner BC -to $pin -group_path_count 1]
+  set end [lindex $ends 0]
+  if {$end eq "" || $end eq "NULL"} {
+    error "ECO hold: no hold path to [get_full_name $pin]"
+  }
+  return [get_property $end slack]
+}
+
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_floor [expr {min([worst_setup], $::env(ECO_SETUP_MARGIN))}]
+set hold_swaps 0
+# Take the endpoints first, since a swap invalidates the path objects
+set endpoints {}
+foreach miss [find_timing_paths -path_delay min -corner BC -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $hold_margin] {
+  lappend endpoints [get_property $miss endpoint]
+}
+puts "ECO hold: [llength $endpoints] endpoints under $hold_margin ps at FF, setup floor $setup_floor ps"
+foreach endpoint $endpoints {
+  set miss [lindex [find_timing_paths -path_delay min -corner BC -to $endpoint -group_path_count 1] 0]
+  if {[get_property $miss slack] >= $hold_margin} {
+    continue
+  }
+  set start [get_property $miss startpoint]
+  set candidates {}
+  set clock_drivers {}
+  set on_data 0
+  foreach pin [[$miss path] pins] {
+    if {$pin eq $start} {
+      set on_data 1
+    }
+    if {![$pin is_driver]} {
+      continue
+    }
+    set inst [$pin instance]
+    if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL"} {
+      continue
+    }
+    if {[drives_clock $inst]} {
+      if {!$on_data} {
+        set clock_drivers [linsert $clock_drivers 0 $inst]
+      }
+    } elseif {$on_data && [lsearch $candidates $inst] < 0} {
+      set candidates [linsert $candidates 0 $inst]
+    }
+  }
+
+  # Data cells nearest the endpoint first, then the two clock buffers nearest the launching flop.
+  # A slower clock buffer launches later, which is useful skew for hold, but it also moves the
+  # captures behind it, so a swap stands only if no hold slack gets worse than the worst before.
+  foreach inst [concat $candidates [lrange $clock_drivers 0 1]] {
+    if {[endpoint_hold $endpoint] >= $hold_margin} {
+      break
+    }
+    while {[$inst liberty_cell] ne "NULL"} {
+      set current [get_name [$inst liberty_cell]]
+      set slower [slower_flavour $current]
+      if {$slower eq "" || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+        break
+      }
+      set hold_before [endpoint_hold $endpoint]
+      set worst_before [worst_hold]
+      replace_cell $inst $slower
+      if {[worst_setup] < $setup_floor || [worst_hold] < $worst_before
+          || [endpoint_hold $endpoint] <= $hold_before} {
+        replace_cell $inst $current
+        break
+      }
+      incr hold_swaps
+      if {[endpoint_hold $endpoint] >= $hold_margin} {
+        break
+      }
+    }
+  }
+  puts "ECO hold: [get_full_name $endpoint] at [format %.1f [endpoint_hold $endpoint]] ps"
+}
+puts "ECO hold: $hold_swaps swaps to slower flavours"
+eco_report "after the hold swaps"
+
 set swaps [open $::env(ECO_SWAPS) w]
 set swapped 0
 foreach inst [$block getInsts] {
