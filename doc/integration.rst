@@ -12,15 +12,27 @@ are specified in the interface specification.
 
 Every figure names the run it comes from. route-2 and route-3 are routed
 databases, and signoff-1 and signoff-2 are the sign-off runs that judged
-them; route-3 carries the present grid and floorplan. A figure marked route-2
-or route-3 comes from the run record, from the physical report on the final
-database, or, where marked STA, from static timing on that database in
-OpenROAD with the corner's kit libraries, the extracted parasitics and the
-mode's constraints. The figures of signoff-2 given here (supplies, IR drop,
-power, clock insertion, port registers, slack) are renewed; the rest still
-come from route-2 and will be renewed from the final database. The outline,
-pins and grid are given by the rules that place them as well as by their
-positions, so that the next floorplan can be read off the same rules.
+them. route-3 carries the present grid and floorplan. A figure marked STA
+comes from static timing in OpenROAD with the corner's kit libraries, the
+extracted parasitics and the mode's constraints. The route-3 STA figures
+(port, reset, hold margin and ``scan_en`` timing) and the route-3 register
+positions, scan chains and ``scan_en`` loads are printed by
+``make integration-figures`` on route-3's final database. The route-3 supply
+straps are read from route-3's abstract. The supplies, IR drop, power, clock
+insertion, port register arrivals and slack come from signoff-2. The
+outline read-back and the pin positions are still those of route-2, and they
+are marked so. The outline, pins and grid are given by the rules that place
+them as well as by their positions, so that the next floorplan can be read
+off the same rules.
+
+Release 1.0 is the database of signoff-3: route-3 with a post-route ECO that
+swapped the threshold-voltage flavour of 15 cells on setup paths inside the
+lanes and changed nothing else. On it, ``make integration-figures`` printed
+the same figures as on route-3, and signoff-3 read the same supplies, IR
+drop, power, clock insertion, port-register arrivals and hold slack as
+signoff-2, so the figures given here hold for the released block. Its setup
+slack is +10.2 ps at SS in func (signoff-3), and it is not signed off: hold
+at FF and the slew of the ``scan_en`` tree are open.
 
 Outline
 -------
@@ -243,8 +255,9 @@ Port budgets
 Each functional port has an input or output delay for the module's side,
 counted from the mean register arrival of its clock. The block has the rest
 of the period less 30 ps of setup uncertainty. The setup figures are at SS and
-the hold figures at FF, both in func mode and both route-2 STA. The register
-positions are measured on route-2 from the edge that carries the pins.
+the hold figures at FF, both in func mode and both route-3 STA. The register
+positions are measured on route-3 from the cell centre to the die edge that
+carries the pins.
 
 .. list-table::
    :header-rows: 1
@@ -260,82 +273,83 @@ positions are measured on route-2 from the edge that carries the pins.
      - core
      - in 450, 0
      - 520
-     - +187.4
-     - +14.5
-     - median 13.2 um in, 48 of 64 within 20 um, farthest 119.5 um, the
-       ``sym_valid`` copies 119 to 137 um in
+     - +251.9
+     - +5.9
+     - median 15.4 um in, 40 of 64 within 20 um, farthest 140.3 um, the
+       ``sym_valid`` copies 53.6 to 155.1 um in
    * - ``dac_code``, ``dac_valid``
      - core
      - out 650, 0 at 8 fF
      - 320
-     - +42.7
-     - +19.2
-     - median 6.1 um in, 149 of 256 within 10 um, farthest 98.4 um,
-       ``dac_valid`` 89 um in
+     - +55.5
+     - +33.6
+     - median 5.4 um in, 140 of 256 within 10 um, farthest 71.7 um,
+       ``dac_valid`` 61.4 um in
    * - ``obs_sample``, ``obs_valid``
      - core
      - in 400, 0
      - 570
-     - +330.6
-     - +15.5
-     - median 9.0 um in, farthest 39.3 um
+     - +330.2
+     - +15.4
+     - median 6.6 um in, farthest 29.3 um
    * - ``obs_phase``
      - core
      - out 500, 0
      - 470
-     - +285.1
-     - +64.5
-     - 55 to 56 um in
+     - +277.4
+     - +67.4
+     - 46.0 to 47.4 um in
    * - AHB inputs
      - fabric
      - in 1600, 0
      - 2370
-     - +1674.4
-     - +14.8
-     - within 5 um, for the 55 of 63 inputs that load a register
+     - +1431.3
+     - +15.0
+     - nearest within 4.7 um and all 107 within 6.9 um, for the 55 of 63
+       inputs that load a register
    * - AHB outputs, all from flops
      - fabric
      - out 1600, 0
      - 2370
-     - +2199.2
-     - +41.0
-     - within 4.2 um
+     - +2204.4
+     - +42.3
+     - within 4.7 um
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - core
      - 500, 0
      - 470
-     - +221.2
-     - -3.7
+     - +164.7
+     - +4.6
      - chain ends
    * - ``scan_in[15]``, ``scan_out[15]``
      - fabric
      - 2000, 0
      - 1970
-     - not measured
-     - not measured
+     - +1834.0
+     - +20.7
      - chain ends
 
-The hold miss on ``scan_in[3]`` is the one open hold item of signoff-1, 3.7 ps
-too little delay at FF into a scan input. In shift mode every port has 2 ns
-(20% of the 10 ns period) at both ends. Clock ports are driven by BUFx4 and
-all other inputs by BUFx2, and the outputs carry 8 fF on the DAC bus and 4 fF
-elsewhere. The resets have no port budget. Each is bounded to 1,000 ps from
-the pin to the first flop of its synchronizer, with no hold check, and met
-that with +878.9 ps at SS (route-2 STA).
+Every port group has positive setup and hold slack at both SS and FF
+(route-3 STA). In shift mode every port has 2 ns (20% of the 10 ns period) at
+both ends. Clock ports are driven by BUFx4 and all other inputs by BUFx2, and
+the outputs carry 8 fF on the DAC bus and 4 fF elsewhere. The resets have no
+port budget. Each is bounded to 1,000 ps from the pin to the first flop of its
+synchronizer, with no hold check, and met that at SS with +893.3 ps on
+``core_rst_n`` and +921.8 ps on ``fabric_rst_n`` (route-3 STA).
 
 The DAC bus has 350 ps left after its output clock. A code must be at its pin
 within 1000 - 650 = 350 ps of the ``core_clk`` edge at the mean arrival, or
 320 ps after the setup uncertainty, and this includes the S5 register's own
-distance from the mean. The latest code (lane 0, ``dac_code[1]``) met this
-with +42.7 ps at SS, so it reaches its pin about 277 ps after that edge
-(route-2 STA). The serializer then has the remaining 650 ps of the cycle, less
+distance from the mean. The latest code (lane 18, ``dac_code[147]``) met
+this with +55.5 ps at SS, so it reaches its pin 264.5 ps after that edge
+(route-3 STA). The serializer then has the remaining 650 ps of the cycle, less
 its own setup, uncertainty and wire. At FF the earliest code change meets a
-minimum output delay of 0 with +19.2 ps of hold slack (route-2 STA).
+minimum output delay of 0 with +33.6 ps of hold slack (route-3 STA).
 
-The plan puts the S0 and S5 flops next to their edges. In route-2 they spread
-further in (up to 119.5 um on the west and 98.4 um on the east edge) and
+The plan puts the S0 and S5 flops next to their edges. In route-3 they spread
+further in (up to 140.3 um on the west and 71.7 um on the east edge) and
 still met their budgets. The six ``sym_valid`` copies and the ``dac_valid``
-register sit near the middle of the lane band, where their loads are.
+register sit deeper in the lane band, where their loads are.
 
 Resets
 ------
@@ -387,31 +401,35 @@ functional operation.
 =============================== ========== ===== ================= =========== ==========
 Chains                          Clock      Flops Load at 100 MHz   Pattern out Run
 =============================== ========== ===== ================= =========== ==========
-0 to 14, except 3 and 11        core_clk   660   6.60 us           as sent     route-2
-3 and 11                        core_clk   661   6.61 us           inverted    route-2
-15                              fabric_clk 114   1.14 us           as sent     route-2
+0 to 14, except 3 and 11        core_clk   660   6.60 us           as sent     route-3
+3 and 11                        core_clk   661   6.61 us           inverted    route-3
+15                              fabric_clk 114   1.14 us           as sent     route-3
 =============================== ========== ===== ================= =========== ==========
 
 ``scan_en`` drives the SE pin of every scan flop and the test enable of every
-clock gate, 10,262 pins in all, through one buffered tree (route-2 STA). The
+clock gate, 10,262 pins in all (10,016 scan flops and 246 clock gates),
+through one buffered tree of 2,180 buffers and inverters (route-3). The
 constraints hold it constant by case analysis in both modes, so sign-off never
-times it. With the case analysis released in the shift constraints, route-2
+times it. With the case analysis released in the shift constraints, route-3
 STA gives these figures:
 
 ============================================== ============= ==============
 Figure                                         SS            FF
 ============================================== ============= ==============
-Pin to the farthest SE pin, core domain        1,924.0 ps    1,062.5 ps
-Pin to the farthest SE pin, fabric domain      709.0 ps      391.0 ps
-Setup slack, 100 MHz, 2 ns input delay         +5,962.6 ps   +6,853.4 ps
-Hold slack, minimum input delay of 0           -15.6 ps      -13.2 ps
+Pin to the farthest SE pin, core domain        2,103.9 ps    1,000.6 ps
+Pin to the farthest SE pin, fabric domain      1,369.9 ps    642.7 ps
+Setup slack, 100 MHz, 2 ns input delay         +5,679.9 ps   +6,865.5 ps
+Hold slack, minimum input delay of 0           +332.3 ps     +188.5 ps
 ============================================== ============= ==============
 
-Change ``scan_en`` no later than about 2.04 ns before the next ``core_clk``
-edge at the mean arrival (SS), and keep it stable for at least 16 ps after the
-previous edge, because the nearest SE pin sits on the pin's own net. Both
-clocks run at 100 MHz with no fixed phase, so keep the same distance from the
-``fabric_clk`` edges.
+Change ``scan_en`` at least 2,294.8 ps at SS (1,120.2 ps at FF) before the
+``core_clk`` edge at the mean arrival that must capture the new value. The
+change may come up to 199.2 ps at FF (351.1 ps at SS) before the edge that
+must still capture the old value, because the SE pin with the least hold slack
+lies behind the tree. Both times are counted from the func mode's mean arrival
+instead of the shift mode's, so they can be off by the difference between the
+two in the clock table. Both clocks run at 100 MHz with no fixed phase, so
+keep the same distance from the ``fabric_clk`` edges.
 
 Hold margin for flat timing
 ---------------------------
@@ -422,23 +440,24 @@ the block's paths. The block's hold margin is what that may cost before hold
 misses appear inside it. The figures include the block's 10 ps of hold
 uncertainty and 5% early derate.
 
-============================================== ============== ============== ============
-Paths, func mode                               SS (ps)        FF (ps)        Run
-============================================== ============== ============== ============
-Register to register                           +24.5          +3.1           route-2 STA
-Every path                                     +22.3          -6.6           signoff-2
-From the word-valid and bank-select registers  +42.8          +17.4          signoff-2
-Symbol, observation and AHB inputs             +48.0, +48.8,  +14.5, +15.5,  route-2 STA
-                                               +45.3          +14.8
-============================================== ============== ============== ============
+============================================== ============== ================ ============
+Paths, func mode                               SS (ps)        FF (ps)          Run
+============================================== ============== ================ ============
+Register to register, all and flops only       +25.4, +25.4   -6.6 (estimate), route-3 STA
+                                                              +6.7
+Every path                                     +22.3          -6.6             signoff-2
+From the word-valid and bank-select registers  +42.8          +17.4            signoff-2
+Symbol, observation and AHB inputs             +28.9, +64.1,  +5.9, +15.4,     route-3 STA
+                                               +49.0          +15.0
+============================================== ============== ================ ============
 
-signoff-2's hold miss at FF (-6.6 ps) ends at an SRAM address pin, so it
-rests on the SRAM's typical view; it is open in the block and must be closed
-there, not in the module. Flat timing that adds more than 3.1 ps of hold
-pessimism at FF, such as a
-larger hold uncertainty or early derate, shows hold misses inside the block.
-Time the block from its models, or keep the module's extra hold margin below
-that figure.
+At FF the worst register path, like signoff-2's hold miss (-6.6 ps), ends at
+an SRAM address pin. It rests on the SRAM's typical view, so it is an
+estimate, and it is open in the block and must be closed there, not in the
+module. Flat timing that adds more than 6.7 ps of hold pessimism at FF, such
+as a larger hold uncertainty or early derate, shows hold misses between the
+block's flops as well. Time the block from its models, or keep the module's
+extra hold margin below that figure.
 
 Estimates from the SRAM views
 -----------------------------
@@ -450,7 +469,7 @@ The SRAMs have typical views only, and these figures rest on them:
 * the power (74.9 mW, of which 40.9 mW in the macros, signoff-2) and the
   static drop (0.69%, signoff-2), which take the SRAM powers as fixed figures.
 
-No port path passes through an SRAM (route-2 STA), so the port budgets and the
+No port path passes through an SRAM (route-3 STA), so the port budgets and the
 timing models' port arcs do not rest on the SRAM views. The clock arrival at
 the SRAM clock pins is kit-cell timing up to the pin. The GDS cells of the
 SRAMs are empty, because the macros have abstracts only, and the module's
@@ -460,7 +479,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into build/views from the final database
-(route-2 until the next run).
+(signoff-3's for release 1.0).
 
 ========================== ============================== ==========================================
 View                       Files                          Contents

@@ -38,6 +38,9 @@ route-3   det. rte 2 5     -35.8   -95.5   -6.6 (FF)  --        0         --    
 eco-2     ECO        5     +2.5 e  n/r     n/r        --        stopped   --           eco_2.rst
 signoff-2 sign-off   5     -35.8   -95.5   -6.6 (FF)  --        0         11,607       signoff_2.rst
 gridcheck grid, drc  5     --      --      --         --        0 judged  --           gridcheck.rst
+eco-3     ECO        5     +2.5 e  n/r     n/r        --        stopped   --           eco_3.rst
+eco-4     ECO        5     +10.2   0       -6.6 (FF)  --        --        --           eco_4.rst
+signoff-3 sign-off   5     +10.2   0       -6.6 (FF)  --        0         11,607       signoff_3.rst
 ========= ========== ===== ======= ======= ========== ========= ========= ============ ===================
 
 The second detailed route of route-3 is timed from its extracted wires (the
@@ -48,5 +51,5 @@ Area at synthesis is standard-cell area without the macros. Area at
 placement is the flow's design area, cells and macros, with its utilization.
 
 runs/signoff.csv is generated: ``signoff run signoff/tx_dpd.toml --record``
-writes it from the run's main figures (run signoff-2, which renewed those of
-signoff-1), and later runs are compared with it.
+writes it from the run's main figures (run signoff-3, which renewed those of
+signoff-2), and later runs are compared with it.

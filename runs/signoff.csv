@@ -11,8 +11,8 @@ tx_dpd,hold_slack_ns,-0.006609
 tx_dpd,latency_spread_words,0
 tx_dpd,max_delays_ns,1
 tx_dpd,period_ns,1
-tx_dpd,power_mw,74.9243
-tx_dpd,setup_slack_ns,-0.035811
+tx_dpd,power_mw,74.926
+tx_dpd,setup_slack_ns,0.010165
 tx_dpd,synth_cells,79141
 tx_dpd,timed_endpoints,42176
 tx_dpd,wire_length_um,595231
