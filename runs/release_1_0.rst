@@ -4,8 +4,9 @@ Release 1.0
 Release 1.0 of tx_dpd is the git tag tx_dpd-1.0. Its design is the final
 database of signoff-3: route-3's routed database with the flavour-swap ECO
 eco-4, built by ``make signoff`` at commit 47c5b51 in a clone with an empty
-build folder (runs/signoff_3.rst). The tag's commit adds only records and
-documents to 47c5b51, none of which the flow reads.
+build folder (runs/signoff_3.rst). The tag's commit adds to 47c5b51 only run
+records, documents and the renewed pending list, none of which changes the
+flow or the design.
 
 The block is not signed off. signoff-3 read SIGNOFF OPEN with two checks
 open, and both stand in signoff/pending:
