@@ -50,7 +50,7 @@ has not finished on route-3 (runs/eco_2.rst, runs/eco_3.rst).
 | Equivalence and RTL match | final netlist against synthesis and RTL | passed (scan_en = 0) | signoff-3 | closed |
 | Placed cells | about 50,000 (estimate), at most 100,000 | 86,587 (71,474 logic) | signoff-3 | over the estimate, see runs/first_synthesis.rst |
 | Outline | 1.5:1, west and east short | 215.46 by 143.64 um | signoff-3 | frozen, goal met |
-| Utilization | 48% at the start | 48.6% placed, 51.3% routed | route-3, signoff-2 | closed |
+| Utilization | 48% at the start | 48.6% placed, 51.3% routed | route-3, signoff-3 | closed |
 | Setup slack, every mode and corner | 0 ps | +10.2 ps (func, SS); -35.8 ps before the ECO (signoff-2) | signoff-3 | closed |
 | Hold slack, every mode and corner | 0 ps | -6.6 ps at FF, 5 endpoints, all at transmit SRAM pins (estimate) | signoff-3 | open |
 | Slew limit (320 ps) | no pin over | 2,028 pins at SS, up to 1,007 ps, on the scan_en tree | signoff-3 | open |
