@@ -192,6 +192,31 @@ eco-route:
 		ECO_LABEL="after repair"
 	$(MAKE) eco-finish
 
+# The routed ECO with a full detailed route: the repair of eco-route (slew, the scan_en tree, hold
+# with REROUTE_HOLD_MARGIN at both corners, setup), then every signal net's wires are destroyed with
+# its guides kept, and the flow's own detailed route, fill and copy steps route the block again in
+# the variant reroute. About three hours at 14 threads.
+REROUTE_VARIANT = reroute
+REROUTE_RESULTS = $(WORK_HOME)/results/asap7/tx_dpd/$(REROUTE_VARIANT)
+REROUTE_HOLD_MARGIN ?= 12
+REROUTE_DB = $(REROUTE_RESULTS)/5_route.odb
+
+.PHONY: reroute
+reroute:
+	$(ORFS) route
+	$(MAKE) $(REROUTE_DB)
+
+$(REROUTE_DB): $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_extract.tcl
+	mkdir -p $(REROUTE_RESULTS)
+	cd $(RESULTS) && cp $(ECO_COPIES) $(REROUTE_RESULTS)/
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_reroute_before \
+		ECO_SPEF=$(REROUTE_RESULTS)/5_4_reroute_before.spef ECO_LABEL="before repair"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_reroute \
+		ECO_RESULTS_DIR=$(REROUTE_RESULTS) ECO_HOLD_MARGIN=$(REROUTE_HOLD_MARGIN) ECO_WIRES=all \
+		ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_SPEF=$(REROUTE_RESULTS)/5_4_reroute_before.spef
+	cp $(REROUTE_RESULTS)/5_route.sdc $(REROUTE_RESULTS)/5_1_grt.sdc
+	$(ORFS) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
 # Flavour swaps on the extracted wires of the ECO variant, then fill, reports and GDS
 eco-finish:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl \

@@ -59,6 +59,37 @@ foreach inst $held {
 }
 check_placement -verbose
 
+# With ECO_WIRES = all, every signal net loses its wires and keeps its guides, and the flow's own
+# detailed route, fill and copy steps route the whole block again in a variant of its own. The
+# incremental route of eco-2 and eco-3 kept the other nets' wires and never converged around the
+# new cells (runs/eco_3.rst).
+if {[info exists ::env(ECO_WIRES)] && $::env(ECO_WIRES) eq "all"} {
+  global_connect
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "ECO destroyed the wires of $destroyed nets; guides kept"
+  global_route -end_incremental
+  set unguided 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1 \
+        && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  puts "ECO: $unguided signal nets of two or more pins have no guide"
+  write_db $eco_dir/5_1_grt.odb
+  exit
+}
+
 # Route again every net on a new or resized cell
 set nets {}
 foreach inst $changed {
