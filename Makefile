@@ -150,48 +150,6 @@ reset-sim-fault:
 		--work $(GATESIM_FAULT)/reset > $(GATESIM_FAULT)/reset.out 2>&1
 	grep -E "FAIL: ahb_hreadyout" $(GATESIM_FAULT)/reset.out
 
-# Post-route ECO on the routed database, as its own variant. make signoff runs the flavour-swap
-# ECO, which needs no routing: threshold-voltage swaps for setup margin and for hold, chosen on the
-# extracted wires. make eco-route repairs slew, hold and setup with new and resized cells and routes
-# them incrementally; on route-3 its route stopped with DRT-1231 (runs/eco_3.rst).
-ECO_VARIANT = eco
-ECO_RESULTS = $(WORK_HOME)/results/asap7/tx_dpd/$(ECO_VARIANT)
-ECO_HOLD_MARGIN ?= 8
-ECO_SETUP_MARGIN ?= 10
-# The ECO route stops after this many passes; a route that has not converged by then is not one
-ECO_DRT_END_ITER ?= 20
-ECO_COPIES = 1_2_yosys.v 1_synth.sdc 5_route.sdc scan_chains.txt clock_period.txt mem.json
-ECO_SCRIPTS = flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl
-ECO_DB = $(ECO_RESULTS)/6_final.gds
-
-# The ECO runs again only when the routed database or an ECO script is newer than its GDS
-.PHONY: eco eco-route eco-finish
-eco:
-	$(ORFS) route
-	$(MAKE) $(ECO_DB)
-
-$(ECO_DB): $(RESULTS)/5_route.odb $(ECO_SCRIPTS)
-	mkdir -p $(ECO_RESULTS)
-	cd $(RESULTS) && cp $(ECO_COPIES) 5_route.odb $(ECO_RESULTS)/
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
-		RUN_LOG_NAME_STEM=5_5_eco_after ECO_SPEF=$(ECO_RESULTS)/5_5_eco_after.spef \
-		ECO_LABEL="before the swaps"
-	$(MAKE) eco-finish
-
-eco-route:
-	$(ORFS) route
-	mkdir -p $(ECO_RESULTS)
-	cd $(RESULTS) && cp $(ECO_COPIES) $(ECO_RESULTS)/
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
-		ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef ECO_LABEL="before repair"
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) \
-		ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
-		RUN_LOG_NAME_STEM=5_5_eco_after ECO_SPEF=$(ECO_RESULTS)/5_5_eco_after.spef \
-		ECO_LABEL="after repair"
-	$(MAKE) eco-finish
-
 # The routed ECO with a full detailed route: the repair of eco-route (slew, the scan_en tree, hold
 # with REROUTE_HOLD_MARGIN at both corners, setup), then every signal net's wires are destroyed with
 # its guides kept, and the flow's own detailed route, fill and copy steps route the block again in
@@ -216,6 +174,50 @@ $(REROUTE_DB): $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_extract.tcl
 		ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_SPEF=$(REROUTE_RESULTS)/5_4_reroute_before.spef
 	cp $(REROUTE_RESULTS)/5_route.sdc $(REROUTE_RESULTS)/5_1_grt.sdc
 	$(ORFS) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Post-route ECO on the routed database, as its own variant. make signoff runs the flavour-swap
+# ECO, which needs no routing: threshold-voltage swaps for setup margin and for hold, chosen on the
+# extracted wires. make eco-route repairs slew, hold and setup with new and resized cells and routes
+# them incrementally; on route-3 its route stopped with DRT-1231 (runs/eco_3.rst).
+ECO_VARIANT = eco
+ECO_RESULTS = $(WORK_HOME)/results/asap7/tx_dpd/$(ECO_VARIANT)
+ECO_HOLD_MARGIN ?= 8
+ECO_SETUP_MARGIN ?= 10
+# The ECO route stops after this many passes; a route that has not converged by then is not one
+ECO_DRT_END_ITER ?= 20
+ECO_COPIES = 1_2_yosys.v 1_synth.sdc 5_route.sdc scan_chains.txt clock_period.txt mem.json
+ECO_SCRIPTS = flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl
+ECO_DB = $(ECO_RESULTS)/6_final.gds
+# The flavour swaps start from the rerouted database
+ECO_SOURCE = $(REROUTE_RESULTS)
+
+# The ECO runs again only when the routed database or an ECO script is newer than its GDS
+.PHONY: eco eco-route eco-finish
+eco:
+	$(MAKE) reroute
+	$(MAKE) $(ECO_DB)
+
+$(ECO_DB): $(ECO_SOURCE)/5_route.odb $(ECO_SCRIPTS)
+	mkdir -p $(ECO_RESULTS)
+	cd $(ECO_SOURCE) && cp $(ECO_COPIES) 5_route.odb $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_5_eco_after ECO_SPEF=$(ECO_RESULTS)/5_5_eco_after.spef \
+		ECO_LABEL="before the swaps"
+	$(MAKE) eco-finish
+
+eco-route:
+	$(ORFS) route
+	mkdir -p $(ECO_RESULTS)
+	cd $(RESULTS) && cp $(ECO_COPIES) $(ECO_RESULTS)/
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
+		ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef ECO_LABEL="before repair"
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) \
+		ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_5_eco_after ECO_SPEF=$(ECO_RESULTS)/5_5_eco_after.spef \
+		ECO_LABEL="after repair"
+	$(MAKE) eco-finish
 
 # Flavour swaps on the extracted wires of the ECO variant, then fill, reports and GDS
 eco-finish:

@@ -488,9 +488,13 @@ GDS                        tx_dpd.gds                     the final layout, with
 Abstract LEF               tx_dpd.lef                     the outline, signal pins, and M9 supply
                                                           pins, with M1 to M8 obstructed over the
                                                           whole block and M9 open
-Liberty                    tx_dpd_SS.lib, tx_dpd_FF.lib   timing models of the routed block at SS
-                                                          and FF, with the die footprint as area
-                                                          and VDD and VSS as supply pins
+Liberty, late              tx_dpd_SS.lib, tx_dpd_FF.lib   timing models of the routed block at SS
+                                                          and FF for setup (read_liberty -max),
+                                                          with the die footprint as area and VDD
+                                                          and VSS as supply pins
+Liberty, early             tx_dpd_SS_early.lib,           the same models for hold (read_liberty
+                           tx_dpd_FF_early.lib            -min): equal input arcs, and the early
+                                                          clock-to-output delays
 Verilog                    tx_dpd.v, tx_dpd_pg.v          the netlist without physical-only cells,
                                                           and every cell with supply pins for LVS
 SPEF                       tx_dpd.spef                    parasitics extracted from the final
@@ -505,3 +509,36 @@ SDC for the module         tx_dpd_func_SS.sdc,            the constraints of eac
 Mean arrivals              arrival_SS.txt, arrival_FF.txt the mean register arrival of each clock
                                                           and mode from an ideal edge at the port
 ========================== ============================== ==========================================
+
+Reading the timing models
+-------------------------
+
+Each corner has two libraries with the cell tx_dpd: the late one for setup and
+the early one for hold. Read them as a pair in the corner of the module, with
+the module's clocks propagated::
+
+    read_liberty -corner SS -max tx_dpd_SS.lib
+    read_liberty -corner SS -min tx_dpd_SS_early.lib
+
+The input setup and hold arcs and the clock tree paths are write_timing_model's,
+from the routed database at one corner in a session of its own, and are the same
+in both libraries. The outputs' clock-to-output tables are the block's own
+timing of the routed database (flow/views/model.tcl, flow/views/c2o_tables.py):
+the arrival at the port from the clock port's edge, late in the one library and
+early in the other, and the slew at the port, at external loads of 0 to
+92.16 fF, without derates, since the module applies its own. The output pins
+carry no capacitance of their own, so the tables' index is the module's load on
+the port. write_timing_model itself lumps the output wire into the load at the
+driver and writes the late delay only; on signoff-3's database its
+clock-to-output read up to 6.0 ps fast at the constraints' load and up to
+24.8 ps late for hold (runs/views_1.rst, runs/signoff_3.rst).
+
+With ideal clocks the models give the clock-to-output without the clock tree,
+so time the module with propagated clocks.
+
+``make views-check`` compares both libraries of each corner with the block's
+own timing of the routed database: input setup and hold, and clock-to-output
+late and early, at the constraints' loads and without load, within 1% or
+0.5 ps; and the LEF's size, pins, sides and layers with the database.
+``make views-fault`` shows that the check fails on broken copies of the views
+and on figures it cannot read.

@@ -19,7 +19,7 @@ VIEWS_LIBRARIES_SS = WC_LIB_FILES
 VIEWS_LIBRARIES_FF = BC_LIB_FILES
 
 VIEWS = $(addprefix $(VIEWS_DIR)/,tx_dpd.gds tx_dpd.lef tx_dpd.v tx_dpd_pg.v tx_dpd.spef tx_dpd_model.sdc \
-	$(foreach corner,$(VIEWS_CORNERS),tx_dpd_$(corner).lib arrival_$(corner).txt \
+	$(foreach corner,$(VIEWS_CORNERS),tx_dpd_$(corner).lib tx_dpd_$(corner)_early.lib arrival_$(corner).txt \
 	$(foreach mode,$(VIEWS_MODES),tx_dpd_$(mode)_$(corner).sdc)))
 
 .PHONY: views views-check views-fault
@@ -45,13 +45,16 @@ $(VIEWS_DIR)/tx_dpd_model.sdc: constraints/tx_dpd_func.sdc flow/views/sdc.py
 	mkdir -p $(VIEWS_DIR)
 	$(PYTHON_EXE) flow/views/sdc.py model --source $< --out $@
 
-# Write each corner's model in a session of its own
-$(VIEWS_DIR)/tx_dpd_%.lib $(VIEWS_DIR)/arrival_%.txt: $(VIEWS_ODB) $(VIEWS_DIR)/tx_dpd.spef \
-		$(VIEWS_DIR)/tx_dpd_model.sdc flow/views/model.tcl
+# Write each corner's model in a session of its own, then its late and early libraries with the
+# outputs' tables from the block's own timing. The early library's name ends in _early.
+$(VIEWS_DIR)/tx_dpd_%.lib $(VIEWS_DIR)/tx_dpd_%_early.lib $(VIEWS_DIR)/arrival_%.txt: $(VIEWS_ODB) \
+		$(VIEWS_DIR)/tx_dpd.spef $(VIEWS_DIR)/tx_dpd_model.sdc flow/views/model.tcl flow/views/c2o_tables.py
 	env VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$* \
 		VIEWS_SPEF=$(VIEWS_DIR)/tx_dpd.spef VIEWS_SDC=$(VIEWS_DIR)/tx_dpd_model.sdc \
 		VIEWS_LIBERTY='$(call views_flow,$(VIEWS_LIBRARIES_$*))' \
 		$(VIEWS_OPENROAD) flow/views/model.tcl 2>&1 | tee $(VIEWS_DIR)/model_$*.log
+	$(PYTHON_EXE) flow/views/c2o_tables.py --model $(VIEWS_DIR)/tx_dpd_$*.etm.lib --corner $* \
+		--figures $(VIEWS_DIR)/c2o_$*.txt --late $(VIEWS_DIR)/tx_dpd_$*.lib --early $(VIEWS_DIR)/tx_dpd_$*_early.lib
 
 $(VIEWS_DIR)/tx_dpd_func_%.sdc: constraints/tx_dpd_func.sdc $(VIEWS_DIR)/arrival_%.txt flow/views/sdc.py
 	$(PYTHON_EXE) flow/views/sdc.py module --source $< --out $@ --mode func --corner $* \
@@ -101,8 +104,10 @@ views-fault: views $(VIEWS_FIGURES)
 	grep -E "^check liberty FF setup +FAIL" $(VIEWS_FAULT_DIR)/check.out
 	grep -E "^check liberty FF hold +FAIL" $(VIEWS_FAULT_DIR)/check.out
 	grep -E "^check liberty FF clock_to_output_unloaded +FAIL" $(VIEWS_FAULT_DIR)/check.out
+	grep -E "^check liberty SS_early setup +PASS" $(VIEWS_FAULT_DIR)/check.out
+	grep -E "^check liberty FF_early clock_to_output_early +FAIL" $(VIEWS_FAULT_DIR)/check.out
 	grep -E "^check lef pins +FAIL  1 pins differ .* dac_code\[0\]" $(VIEWS_FAULT_DIR)/check.out
 	grep -E "^check lef sides +FAIL  1 pins on another side, such as dac_code\[0\] on inside for east" $(VIEWS_FAULT_DIR)/check.out
 	grep -E "^check lef size +PASS" $(VIEWS_FAULT_DIR)/check.out
 	! $(VIEWS_CHECK) --views $(VIEWS_DIR) --figures $(VIEWS_FAULT_DIR)/unread > $(VIEWS_FAULT_DIR)/unread.out 2>&1
-	test $$(grep -cE "^check .+ FAIL  could not run: .*layout.txt does not exist" $(VIEWS_FAULT_DIR)/unread.out) -eq 16
+	test $$(grep -cE "^check .+ FAIL  could not run: .*layout.txt does not exist" $(VIEWS_FAULT_DIR)/unread.out) -eq 24

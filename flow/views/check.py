@@ -253,7 +253,7 @@ results = []
 
 def verdict(name, passed, detail):
     results.append(bool(passed))
-    print(f"check {name:<36} {'PASS' if passed else 'FAIL'}  {detail}", flush=True)
+    print(f"check {name:<52} {'PASS' if passed else 'FAIL'}  {detail}", flush=True)
 
 
 # Compare one kind of arc between the model and the block
@@ -404,20 +404,28 @@ except (Unreadable, OSError, ValueError, IndexError) as error:
     layout, layout_error = None, str(error)
 
 for corner in arguments.corners:
-    kinds = ("setup", "hold", "clock_to_output", "clock_to_output_unloaded", "clock_to_output_early")
-    names = [f"liberty {corner} {kind}" for kind in ("cell",) + kinds]
+    # The late model serves setup (read_liberty -max), the early one hold (-min): both carry the
+    # inputs' arcs, and their outputs' tables hold the late and the early delays
+    late_kinds = ("setup", "hold", "clock_to_output", "clock_to_output_unloaded")
+    early_kinds = ("setup", "hold", "clock_to_output_early", "clock_to_output_early_unloaded")
+    names = ([f"liberty {corner} {kind}" for kind in ("cell",) + late_kinds]
+             + [f"liberty {corner}_early {kind}" for kind in ("cell",) + early_kinds])
     try:
         if layout_error:
             raise Unreadable(layout_error)
         model = read_model(os.path.join(arguments.views, f"tx_dpd_{corner}.lib"))
+        early = read_model(os.path.join(arguments.views, f"tx_dpd_{corner}_early.lib"))
         block, untimed = read_timing(os.path.join(arguments.figures, f"timing_{corner}.txt"), corner)
     except (Unreadable, OSError, ValueError, IndexError, KeyError) as error:
         for name in names:
             verdict(name, False, f"could not run: {error}")
         continue
     check_cell(corner, model, layout, untimed)
-    for kind in kinds:
+    for kind in late_kinds:
         compare_arcs(corner, kind, model, block)
+    check_cell(f"{corner}_early", early, layout, untimed)
+    for kind in early_kinds:
+        compare_arcs(f"{corner}_early", kind, early, block)
 
 try:
     if layout_error:

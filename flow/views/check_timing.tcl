@@ -119,13 +119,14 @@ proc output_delays {stream kind side} {
 
 # Time the outputs at the constraints' loads, then without them, late and early
 # The parasitics are read again after the loads change, or the new load is timed without them.
-# The model has one clock-to-output arc, the late one, and the module's hold checks use it too.
+# The late delays belong to the late model, the early ones to the early model.
 set outputs [output_delays $stream clock_to_output max]
-progress "late delays of $outputs outputs at the constraints' loads"
+output_delays $stream clock_to_output_early min
+progress "late and early delays of $outputs outputs at the constraints' loads"
 set_load 0 [all_outputs]
 read_spef -corner $corner $::env(VIEWS_SPEF)
 set outputs [output_delays $stream clock_to_output_unloaded max]
-output_delays $stream clock_to_output_early min
+output_delays $stream clock_to_output_early_unloaded min
 progress "late and early delays of $outputs outputs without load"
 
 puts $stream "complete"

@@ -62,11 +62,11 @@ set maps "  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);\n"
 if {[regsub {\n(  nom_process )} $text "\n$maps\\1" text] != 1} {
   error "no nom_process line in $raw"
 }
-set stream [open $out_dir/tx_dpd_${corner}.lib w]
+set stream [open $out_dir/tx_dpd_${corner}.etm.lib w]
 puts -nonewline $stream $text
 close $stream
 file delete $raw
-progress [format "wrote %s with area %.1f um2 and supply pins at %.2f V" $out_dir/tx_dpd_${corner}.lib $footprint $voltage]
+progress [format "wrote %s with area %.1f um2 and supply pins at %.2f V" $out_dir/tx_dpd_${corner}.etm.lib $footprint $voltage]
 
 # Return the early or late arrival of a clock's rising edge at a register clock pin, in ps
 proc rising_arrival {pin clock side} {
@@ -103,3 +103,54 @@ foreach {mode scan_enable} {func 0 shift 1} {
 }
 close $stream
 file rename -force $out_dir/arrival_${corner}.tmp $out_dir/arrival_${corner}.txt
+
+# Time every output's clock-to-output delay, late and early, over a range of external loads
+# write_timing_model lumps the output wire with the load at the driver, which read scan_out[8] 6 ps
+# fast at the FF corner, and writes the late arc only. flow/views/c2o_tables.py writes these
+# figures into the late and early models as tables of the external load. The parasitics are read
+# again after each load, or the load is timed without them. The arcs carry no derate, since the
+# module derates them with its own.
+unset_timing_derate
+# The tables are of the func mode, as write_timing_model wrote the model; the arrivals above left
+# scan_en at the shift mode's value.
+set_case_analysis 0 [get_ports scan_en]
+set loads {0 1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+set stream [open $out_dir/c2o_${corner}.tmp w]
+puts $stream "corner $corner"
+puts $stream "loads $loads"
+foreach load $loads {
+  set_load $load [all_outputs]
+  read_spef -corner $corner $::env(VIEWS_SPEF)
+  set lines 0
+  foreach port [get_ports -filter "direction==output" *] {
+    set name [get_full_name $port]
+    foreach side {max min} {
+      set worst {}
+      foreach path_end [find_timing_paths -to $port -path_delay $side -group_path_count 10 -endpoint_path_count 10] {
+        set tag [[[$path_end path] start_path] tag]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) } $tag -> clock mark]} {
+          error "no launching clock in the path tag '$tag' to $name"
+        }
+        if {$mark ne "^"} {
+          error "$name is launched by a falling edge of $clock, which the model's tables do not hold"
+        }
+        set key [list $clock rising [expr {[$path_end end_transition] eq "^" ? "rise" : "fall"}]]
+        set arrival [$path_end data_arrival_time]
+        if {[dict exists $worst $key]} {
+          set arrival [tcl::mathfunc::$side $arrival [dict get $worst $key]]
+        }
+        dict set worst $key $arrival
+      }
+      dict for {key arrival} $worst {
+        set slew [get_property $port slew_${side}_[lindex $key 2]]
+        puts $stream [format "%s %s %s %s %s %s %.4f %.4f" $side $name {*}$key $load \
+          [sta::time_sta_ui $arrival] $slew]
+        incr lines
+      }
+    }
+  }
+  progress "clock-to-output of every output at $load fF, $lines arcs"
+}
+puts $stream "complete"
+close $stream
+file rename -force $out_dir/c2o_${corner}.tmp $out_dir/c2o_${corner}.txt

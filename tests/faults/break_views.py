@@ -31,9 +31,11 @@ with open(f"{arguments.out}/tx_dpd_SS.lib", "w") as stream:
     stream.write(text)
 print(f"break_views: SS setup of sym_data[0] rise from {arc.group(1)} to {shifted:.5f} ps")
 
-# Hand the SS model over as the FF one
+# Hand the SS model over as the FF one, late and early; the SS early model stays as it is
 shutil.copy(f"{arguments.views}/tx_dpd_SS.lib", f"{arguments.out}/tx_dpd_FF.lib")
-print("break_views: FF model replaced by the SS one")
+shutil.copy(f"{arguments.views}/tx_dpd_SS_early.lib", f"{arguments.out}/tx_dpd_SS_early.lib")
+shutil.copy(f"{arguments.views}/tx_dpd_SS_early.lib", f"{arguments.out}/tx_dpd_FF_early.lib")
+print("break_views: FF models, late and early, replaced by the SS ones")
 
 # Move dac_code[0] 10 um into the block, off the east edge
 with open(f"{arguments.views}/tx_dpd.lef") as stream:
