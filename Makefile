@@ -154,22 +154,27 @@ reset-sim-fault:
 # with REROUTE_HOLD_MARGIN at both corners, setup), then every signal net's wires are destroyed with
 # its guides kept, and the flow's own detailed route, fill and copy steps route the block again in
 # the variant reroute. About three hours at 14 threads.
+# It always starts from the base variant's routed database, whatever FLOW_VARIANT a later target
+# names: with FLOW_VARIANT=eco, the views' prerequisites would otherwise run the repair again on
+# the ECO's own database.
 REROUTE_VARIANT = reroute
 REROUTE_RESULTS = $(WORK_HOME)/results/asap7/tx_dpd/$(REROUTE_VARIANT)
 REROUTE_HOLD_MARGIN ?= 12
 REROUTE_DB = $(REROUTE_RESULTS)/5_route.odb
+BASE_VARIANT = base
+BASE_RESULTS = $(WORK_HOME)/results/asap7/tx_dpd/$(BASE_VARIANT)
 
 .PHONY: reroute
 reroute:
-	$(ORFS) route
+	$(ORFS) FLOW_VARIANT=$(BASE_VARIANT) route
 	$(MAKE) $(REROUTE_DB)
 
-$(REROUTE_DB): $(RESULTS)/5_route.odb flow/eco.tcl flow/eco_extract.tcl
+$(REROUTE_DB): $(BASE_RESULTS)/5_route.odb flow/eco.tcl flow/eco_extract.tcl
 	mkdir -p $(REROUTE_RESULTS)
-	cd $(RESULTS) && cp $(ECO_COPIES) $(REROUTE_RESULTS)/
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_reroute_before \
+	cd $(BASE_RESULTS) && cp $(ECO_COPIES) $(REROUTE_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(BASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_reroute_before \
 		ECO_SPEF=$(REROUTE_RESULTS)/5_4_reroute_before.spef ECO_LABEL="before repair"
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_reroute \
+	$(ORFS) FLOW_VARIANT=$(BASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_reroute \
 		ECO_RESULTS_DIR=$(REROUTE_RESULTS) ECO_HOLD_MARGIN=$(REROUTE_HOLD_MARGIN) ECO_WIRES=all \
 		ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_SPEF=$(REROUTE_RESULTS)/5_4_reroute_before.spef
 	cp $(REROUTE_RESULTS)/5_route.sdc $(REROUTE_RESULTS)/5_1_grt.sdc
