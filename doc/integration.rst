@@ -11,28 +11,23 @@ constrain and test the eight instances. The ports and registers themselves
 are specified in the interface specification.
 
 Every figure names the run it comes from. route-2 and route-3 are routed
-databases, and signoff-1 and signoff-2 are the sign-off runs that judged
-them. route-3 carries the present grid and floorplan. A figure marked STA
-comes from static timing in OpenROAD with the corner's kit libraries, the
-extracted parasitics and the mode's constraints. The route-3 STA figures
-(port, reset, hold margin and ``scan_en`` timing) and the route-3 register
-positions, scan chains and ``scan_en`` loads are printed by
-``make integration-figures`` on route-3's final database. The route-3 supply
-straps are read from route-3's abstract. The supplies, IR drop, power, clock
-insertion, port register arrivals and slack come from signoff-2. The
-outline read-back and the pin positions are still those of route-2, and they
-are marked so. The outline, pins and grid are given by the rules that place
-them as well as by their positions, so that the next floorplan can be read
-off the same rules.
-
-Release 1.0 is the database of signoff-3: route-3 with a post-route ECO that
-swapped the threshold-voltage flavour of 15 cells on setup paths inside the
-lanes and changed nothing else. On it, ``make integration-figures`` printed
-the same figures as on route-3, and signoff-3 read the same supplies, IR
-drop, power, clock insertion, port-register arrivals and hold slack as
-signoff-2, so the figures given here hold for the released block. Its setup
-slack is +10.2 ps at SS in func (signoff-3), and it is not signed off: hold
-at FF and the slew of the ``scan_en`` tree are open.
+databases, and signoff-1 to signoff-4 are the sign-off runs that judged them.
+route-3 carries the present grid, floorplan and placement. The released block
+is the final database of signoff-4: route-3 with the routed ECO eco-5, which
+added and resized 378 cells (the ``scan_en`` tree, hold and setup repair) and
+routed the whole block again from its guides, and with 28 flavour swaps on
+top. It is signed off (SIGNOFF PASS). A figure marked STA comes from static
+timing in OpenROAD with the corner's kit libraries, the extracted parasitics
+and the mode's constraints. The signoff-4 STA figures (port, reset, hold
+margin and ``scan_en`` timing) and the register positions, scan chains and
+``scan_en`` loads are printed by ``make integration-figures`` on signoff-4's
+final database, in the same ``make signoff``. The supply straps are read from
+the abstract. The supplies, IR drop, power, clock insertion, port register
+arrivals and slack come from signoff-4 unless marked otherwise. The outline
+read-back and the pin positions are still those of route-2, and they are
+marked so. The outline,
+pins and grid are given by the rules that place them as well as by their
+positions, so that the next floorplan can be read off the same rules.
 
 Outline
 -------
@@ -178,7 +173,7 @@ VSS         79      x = 2.08 + 2.7k, k 0..78  141.5         route-3
 VDD         79      x = 3.43 + 2.7k, k 0..78  141.5         route-3
 =========== ======= ========================= ============= ==========
 
-The table is read from the abstract LEF of route-3 (make views).
+The table is read from the abstract LEF of route-3 (make views); eco-5 left the grid as it was.
 
 Below the pins, 0.32 um M8 straps lie over the rails of their own net, and via
 stacks run from each M9 strap to the M1 and M2 rails and to the M4 supply
@@ -197,10 +192,10 @@ Figure                                          Value                Run
 =============================================== ==================== ==========
 Limit per rail                                  3% (21 mV)           specification
 Block share, design                             1.5% (10.5 mV)       design plan
-Block drop on the worse rail (estimate)         0.69% (4.85 mV)      signoff-2
-Left for the module at that drop (estimate)     2.31% (16.2 mV)      signoff-2
+Block drop on the worse rail (estimate)         0.69% (4.85 mV)      signoff-4
+Left for the module at that drop (estimate)     2.31% (16.2 mV)      signoff-4
 Block drop with route-2's grid (estimate)       1.64% (11.5 mV)      signoff-1
-Power, workload at 1.0 GHz, TT (estimate)       74.9 mW              signoff-2
+Power, workload at 1.0 GHz, TT (estimate)       74.9 mW              signoff-4
 of which macros, clock, leakage (estimate)      40.9, 9.0, 1.0 mW    signoff-2
 =============================================== ==================== ==========
 
@@ -221,12 +216,12 @@ BUFx4 driving cell that the constraints put on each clock port.
 Clock, mode    Corner Regs  Registers min/mean/max   Skew  SRAM clock pins          Run
                             (ps)                     (ps)  (ps)
 ============== ====== ===== ======================== ===== ======================== ==========
-core_clk func  SS     9,902 284.4 / 314.3 / 374.7    90.3  357.8 to 377.0           signoff-2
-core_clk func  FF     9,902 168.1 / 184.1 / 217.6    49.5  206.2 to 220.8           signoff-2
-core_clk shift SS     3,186 301.6 / 317.6 / 340.2    38.6  357.8 to 377.0           signoff-2
-core_clk shift FF     3,186 174.9 / 185.9 / 203.0    28.1  206.2 to 220.8           signoff-2
-fabric_clk     SS     114   98.4 / 99.5 / 100.9      2.5   none                     signoff-2
-fabric_clk     FF     114   56.7 / 57.4 / 58.8       2.1   none                     signoff-2
+core_clk func  SS     9,902 284.6 / 314.1 / 374.7    90.1  358.1 to 376.2           signoff-4
+core_clk func  FF     9,902 168.3 / 183.9 / 218.4    50.1  206.3 to 219.9           signoff-4
+core_clk shift SS     3,186 301.9 / 317.4 / 341.5    39.6  358.1 to 376.2           signoff-4
+core_clk shift FF     3,186 175.1 / 185.8 / 204.2    29.1  206.3 to 219.9           signoff-4
+fabric_clk     SS     114   98.5 / 99.6 / 101.4      2.9   none                     signoff-4
+fabric_clk     FF     114   56.7 / 57.5 / 59.1       2.4   none                     signoff-4
 ============== ====== ===== ======================== ===== ======================== ==========
 
 In shift mode only the registers outside the clock gates are counted, because
@@ -234,17 +229,17 @@ the timer gives the others no clock edge while the gates are held open.
 
 The port budgets count from the mean register arrival inside the block, not
 from the clock pin. Balance each instance's ``core_clk`` pin as a sink with
-that insertion, 314.3 ps at SS and 184.1 ps at FF (signoff-2), against the
+that insertion, 314.1 ps at SS and 183.9 ps at FF (signoff-4), against the
 module registers that drive ``sym_data``, ``sym_valid``, ``obs_sample`` and
 ``obs_valid`` and that capture ``dac_code``, ``dac_valid`` and ``obs_phase``.
 The insertion shrinks by 130.2 ps from SS to FF, so balance at each corner
 with the block's own timing model instead of one fixed figure. Balance
-``fabric_clk`` the same way against the host fabric, at 99.5 ps at SS and
-57.4 ps at FF (signoff-2). The two clocks are asynchronous, so they need no
+``fabric_clk`` the same way against the host fabric, at 99.6 ps at SS and
+57.5 ps at FF (signoff-4). The two clocks are asynchronous, so they need no
 balance between them.
 
 Inside the block every port register lies within 50 ps of its clock's mean
-arrival (farthest +25.9 ps at SS, +21.2 ps at TT, +18.8 ps at FF, signoff-2),
+arrival (farthest +27.5 ps at SS, +22.7 ps at TT, +20.2 ps at FF, signoff-4),
 and the budgets below already include that spread. The timing models are
 written from an ideal edge at the clock port, without the driving cell, and
 their mean arrivals are listed with the views.
@@ -255,8 +250,8 @@ Port budgets
 Each functional port has an input or output delay for the module's side,
 counted from the mean register arrival of its clock. The block has the rest
 of the period less 30 ps of setup uncertainty. The setup figures are at SS and
-the hold figures at FF, both in func mode and both route-3 STA. The register
-positions are measured on route-3 from the cell centre to the die edge that
+the hold figures at FF, both in func mode and both signoff-4 STA. The register
+positions are measured on signoff-4's database from the cell centre to the die edge that
 carries the pins.
 
 .. list-table::
@@ -273,38 +268,38 @@ carries the pins.
      - core
      - in 450, 0
      - 520
-     - +251.9
-     - +5.9
+     - +235.9
+     - +11.8
      - median 15.4 um in, 40 of 64 within 20 um, farthest 140.3 um, the
        ``sym_valid`` copies 53.6 to 155.1 um in
    * - ``dac_code``, ``dac_valid``
      - core
      - out 650, 0 at 8 fF
      - 320
-     - +55.5
-     - +33.6
+     - +53.7
+     - +32.6
      - median 5.4 um in, 140 of 256 within 10 um, farthest 71.7 um,
        ``dac_valid`` 61.4 um in
    * - ``obs_sample``, ``obs_valid``
      - core
      - in 400, 0
      - 570
-     - +330.2
-     - +15.4
+     - +329.5
+     - +17.4
      - median 6.6 um in, farthest 29.3 um
    * - ``obs_phase``
      - core
      - out 500, 0
      - 470
-     - +277.4
-     - +67.4
+     - +277.3
+     - +65.4
      - 46.0 to 47.4 um in
    * - AHB inputs
      - fabric
      - in 1600, 0
      - 2370
-     - +1431.3
-     - +15.0
+     - +1432.1
+     - +15.1
      - nearest within 4.7 um and all 107 within 6.9 um, for the 55 of 63
        inputs that load a register
    * - AHB outputs, all from flops
@@ -312,41 +307,42 @@ carries the pins.
      - out 1600, 0
      - 2370
      - +2204.4
-     - +42.3
+     - +42.2
      - within 4.7 um
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - core
      - 500, 0
      - 470
-     - +164.7
-     - +4.6
+     - +164.5
+     - +14.5
      - chain ends
    * - ``scan_in[15]``, ``scan_out[15]``
      - fabric
      - 2000, 0
      - 1970
-     - +1834.0
-     - +20.7
+     - +1834.2
+     - +20.5
      - chain ends
 
 Every port group has positive setup and hold slack at both SS and FF
-(route-3 STA). In shift mode every port has 2 ns (20% of the 10 ns period) at
+(signoff-4 STA). In shift mode every port has 2 ns (20% of the 10 ns period) at
 both ends. Clock ports are driven by BUFx4 and all other inputs by BUFx2, and
 the outputs carry 8 fF on the DAC bus and 4 fF elsewhere. The resets have no
 port budget. Each is bounded to 1,000 ps from the pin to the first flop of its
-synchronizer, with no hold check, and met that at SS with +893.3 ps on
-``core_rst_n`` and +921.8 ps on ``fabric_rst_n`` (route-3 STA).
+synchronizer, with no hold check, and met that at SS with +891.4 ps on
+``core_rst_n`` and +921.7 ps on ``fabric_rst_n`` (signoff-4 STA).
 
 The DAC bus has 350 ps left after its output clock. A code must be at its pin
 within 1000 - 650 = 350 ps of the ``core_clk`` edge at the mean arrival, or
 320 ps after the setup uncertainty, and this includes the S5 register's own
 distance from the mean. The latest code (lane 18, ``dac_code[147]``) met
-this with +55.5 ps at SS, so it reaches its pin 264.5 ps after that edge
-(route-3 STA). The serializer then has the remaining 650 ps of the cycle, less
+this with +53.7 ps at SS, so it reaches its pin 266.3 ps after that edge
+(signoff-4 STA). The serializer then has the remaining 650 ps of the cycle, less
 its own setup, uncertainty and wire. At FF the earliest code change meets a
-minimum output delay of 0 with +33.6 ps of hold slack (route-3 STA).
+minimum output delay of 0 with +32.6 ps of hold slack (signoff-4 STA).
 
-The plan puts the S0 and S5 flops next to their edges. In route-3 they spread
+The plan puts the S0 and S5 flops next to their edges. In route-3's placement,
+which signoff-4 keeps, they spread
 further in (up to 140.3 um on the west and 71.7 um on the east edge) and
 still met their budgets. The six ``sym_valid`` copies and the ``dac_valid``
 register sit deeper in the lane band, where their loads are.
@@ -401,30 +397,30 @@ functional operation.
 =============================== ========== ===== ================= =========== ==========
 Chains                          Clock      Flops Load at 100 MHz   Pattern out Run
 =============================== ========== ===== ================= =========== ==========
-0 to 14, except 3 and 11        core_clk   660   6.60 us           as sent     route-3
-3 and 11                        core_clk   661   6.61 us           inverted    route-3
-15                              fabric_clk 114   1.14 us           as sent     route-3
+0 to 14, except 3 and 11        core_clk   660   6.60 us           as sent     signoff-4
+3 and 11                        core_clk   661   6.61 us           inverted    signoff-4
+15                              fabric_clk 114   1.14 us           as sent     signoff-4
 =============================== ========== ===== ================= =========== ==========
 
 ``scan_en`` drives the SE pin of every scan flop and the test enable of every
 clock gate, 10,262 pins in all (10,016 scan flops and 246 clock gates),
-through one buffered tree of 2,180 buffers and inverters (route-3). The
+through one buffered tree of 2,310 buffers and inverters (signoff-4). The
 constraints hold it constant by case analysis in both modes, so sign-off never
-times it. With the case analysis released in the shift constraints, route-3
-STA gives these figures:
+times it. With the case analysis released in the shift constraints,
+signoff-4 STA gives these figures:
 
 ============================================== ============= ==============
 Figure                                         SS            FF
 ============================================== ============= ==============
-Pin to the farthest SE pin, core domain        2,103.9 ps    1,000.6 ps
-Pin to the farthest SE pin, fabric domain      1,369.9 ps    642.7 ps
-Setup slack, 100 MHz, 2 ns input delay         +5,679.9 ps   +6,865.5 ps
-Hold slack, minimum input delay of 0           +332.3 ps     +188.5 ps
+Pin to the farthest SE pin, core domain        1,050.3 ps    525.4 ps
+Pin to the farthest SE pin, fabric domain      579.9 ps      292.3 ps
+Setup slack, 100 MHz, 2 ns input delay         +6,851.3 ps   +7,400.1 ps
+Hold slack, minimum input delay of 0           +75.1 ps      +24.3 ps
 ============================================== ============= ==============
 
-Change ``scan_en`` at least 2,294.8 ps at SS (1,120.2 ps at FF) before the
+Change ``scan_en`` at least 1,124.2 ps at SS (585.7 ps at FF) before the
 ``core_clk`` edge at the mean arrival that must capture the new value. The
-change may come up to 199.2 ps at FF (351.1 ps at SS) before the edge that
+change may come up to 34.7 ps at FF (92.9 ps at SS) before the edge that
 must still capture the old value, because the SE pin with the least hold slack
 lies behind the tree. Both times are counted from the func mode's mean arrival
 instead of the shift mode's, so they can be off by the difference between the
@@ -443,21 +439,21 @@ uncertainty and 5% early derate.
 ============================================== ============== ================ ============
 Paths, func mode                               SS (ps)        FF (ps)          Run
 ============================================== ============== ================ ============
-Register to register, all and flops only       +25.4, +25.4   -6.6 (estimate), route-3 STA
-                                                              +6.7
-Every path                                     +22.3          -6.6             signoff-2
-From the word-valid and bank-select registers  +42.8          +17.4            signoff-2
-Symbol, observation and AHB inputs             +28.9, +64.1,  +5.9, +15.4,     route-3 STA
-                                               +49.0          +15.0
+Register to register, all and flops only       +26.2, +26.2   +10.2, +10.2     signoff-4 STA
+Every path                                     +26.2          +10.2            signoff-4
+From the word-valid and bank-select registers  +44.7          +17.8            signoff-4
+Symbol, observation and AHB inputs             +27.3, +65.4,  +11.8, +17.4,    signoff-4 STA
+                                               +48.9          +15.1
 ============================================== ============== ================ ============
 
-At FF the worst register path, like signoff-2's hold miss (-6.6 ps), ends at
-an SRAM address pin. It rests on the SRAM's typical view, so it is an
-estimate, and it is open in the block and must be closed there, not in the
-module. Flat timing that adds more than 6.7 ps of hold pessimism at FF, such
-as a larger hold uncertainty or early derate, shows hold misses between the
-block's flops as well. Time the block from its models, or keep the module's
-extra hold margin below that figure.
+At FF the worst register path runs from u_capture.tx_write_odd[1] to a scan
+input of the pass engine's accumulator, between two flops. The paths to the
+transmit SRAM pins, which missed hold by 6.6 ps in signoff-3, have at least
+as much; they rest on the SRAMs' typical views and are estimates. Flat timing
+that adds more than 10.2 ps of hold pessimism at FF, such as a larger hold
+uncertainty or early derate, shows hold misses inside the block. Time the
+block from its models, or keep the module's extra hold margin below that
+figure.
 
 Estimates from the SRAM views
 -----------------------------
@@ -466,10 +462,11 @@ The SRAMs have typical views only, and these figures rest on them:
 
 * every path into or out of an SRAM, which uses the same typical view at SS,
   TT and FF with a derate of 0.90 and 1.10 instead of the kit's 0.95 and 1.05,
-* the power (74.9 mW, of which 40.9 mW in the macros, signoff-2) and the
-  static drop (0.69%, signoff-2), which take the SRAM powers as fixed figures.
+* the power (74.9 mW at TT, signoff-4; 40.9 mW of it in the macros in
+  signoff-2) and the static drop (0.69%, signoff-4), which take the SRAM
+  powers as fixed figures.
 
-No port path passes through an SRAM (route-3 STA), so the port budgets and the
+No port path passes through an SRAM (signoff-4 STA), so the port budgets and the
 timing models' port arcs do not rest on the SRAM views. The clock arrival at
 the SRAM clock pins is kit-cell timing up to the pin. The GDS cells of the
 SRAMs are empty, because the macros have abstracts only, and the module's
@@ -479,7 +476,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into build/views from the final database
-(signoff-3's for release 1.0).
+(signoff-4's for release 1.1, signoff-3's for release 1.0).
 
 ========================== ============================== ==========================================
 View                       Files                          Contents

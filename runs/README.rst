@@ -41,15 +41,18 @@ gridcheck grid, drc  5     --      --      --         --        0 judged  --    
 eco-3     ECO        5     +2.5 e  n/r     n/r        --        stopped   --           eco_3.rst
 eco-4     ECO        5     +10.2   0       -6.6 (FF)  --        --        --           eco_4.rst
 signoff-3 sign-off   5     +10.2   0       -6.6 (FF)  --        0         11,607       signoff_3.rst
+eco-5     ECO route  5     -3.9    n/r     +10.2 (FF) --        0         --           eco_5.rst
+eco-5     swaps      5     +10.1   0       +10.2 (FF) --        --        --           eco_5.rst
+signoff-4 sign-off   5     +10.1   0       +10.2 (FF) --        0         11,630       signoff_4.rst
 ========= ========== ===== ======= ======= ========== ========= ========= ============ ===================
 
-The second detailed route of route-3 is timed from its extracted wires (the
-ECO's extraction session, SS and FF). eco-2's +2.5 e is the repair's own
+The second detailed route of route-3 and eco-5's route are timed from their
+extracted wires (the ECO's extraction session, SS and FF). eco-2's +2.5 e is the repair's own
 figure, with the new nets estimated, and that run was stopped in routing.
 
 Area at synthesis is standard-cell area without the macros. Area at
 placement is the flow's design area, cells and macros, with its utilization.
 
 runs/signoff.csv is generated: ``signoff run signoff/tx_dpd.toml --record``
-writes it from the run's main figures (run signoff-3, which renewed those of
-signoff-2), and later runs are compared with it.
+writes it from the run's main figures (run signoff-4, which renewed those of
+signoff-3), and later runs are compared with it.
