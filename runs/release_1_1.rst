@@ -7,8 +7,9 @@ eco-5 (378 cells added or resized, the whole block routed again from its
 guides, ``make reroute``) and 28 flavour swaps (``make eco``), built and
 judged by ``make signoff`` at commit 9800c1a (runs/eco_5.rst,
 runs/signoff_4.rst). The tag's commit adds to 9800c1a only run records,
-documents and the layout picture, none of which changes the flow or the
-design.
+documents and the layout picture, and the Makefile fix of 4d8e80f, which
+changes only which database ``make reroute`` starts from when a later target
+names another FLOW_VARIANT; none of them changes the design.
 
 The block is signed off: signoff-4 read SIGNOFF PASS, 28 checks passed,
 none open, and signoff/pending is empty.
@@ -29,8 +30,8 @@ against runs/signoff.csv.
 Hand-off views
 --------------
 
-``make signoff`` built the views with ``make views FLOW_VARIANT=eco`` from the
-same database. None of them is committed; a clone rebuilds them with the
+``make views FLOW_VARIANT=eco`` built the views from the same database, at
+4d8e80f. None of them is committed; a clone rebuilds them with the
 same command.
 
 ============================== ================================================

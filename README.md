@@ -73,9 +73,9 @@ integration figures then ran on the same database (runs/signoff_4.rst).
 
 Release 1.1 is the tag tx_dpd-1.1. It releases the final database of
 signoff-4, which `make signoff` built and signed off at commit 9800c1a, and
-the hand-off views that the same run built from it with `make views` (GDS,
-abstract LEF, late and early Liberty models at SS and FF, netlists with and
-without supply pins, SPEF and the module's constraints, in build/views).
+the hand-off views built from that database with `make views` at 4d8e80f
+(GDS, abstract LEF, late and early Liberty models at SS and FF, netlists with
+and without supply pins, SPEF and the module's constraints, in build/views).
 `signoff run signoff/tx_dpd.toml --release` on the same database read
 SIGNOFF PASS, 29 checks passed, its record check passing its 19 items
 against runs/signoff.csv. The release record is runs/release_1_1.rst, and
@@ -113,7 +113,7 @@ repository. Only SIGNOFF PASS from it counts as signed off.
 | `make eco-route` | The routed ECO with an incremental route of the repaired nets and of the nets beside them, then the swaps; its route has not finished on route-3 (runs/eco_3.rst), and `make reroute` replaces it |
 | `make signoff` | Rebuilds the design to GDS through the rerouted ECO and the swaps, runs the whole `signoff run` on the eco variant, every own check below, the views and the integration figures |
 | `make integration-figures` | Port budgets, register positions, reset bounds, hold margins, scan chains and the scan_en tree of the final database, at SS and FF, for the integration guide |
-| `make views`, `make views-check`, `make views-fault` | Hand-off views (GDS, abstract LEF, Liberty at SS and FF, netlists, SPEF, module SDC) in build/views, their comparison with the routed block, and the comparison failing on broken views |
+| `make views`, `make views-check`, `make views-fault` | Hand-off views (GDS, abstract LEF, late and early Liberty at SS and FF, netlists, SPEF, module SDC) in build/views, their comparison with the routed block, and the comparison failing on broken views |
 | `make check-place`, `make check-floorplan` | Constraints, legality, supplies, floorplan and scan targets of the placed design |
 | `make physical-report` | Die outline, utilization, Vt mix, port-register arrival, clock-pin slew, and the slack of the word-valid and bank-select registers, at SS, TT and FF in func and shift |
 | `make scan-sim` | Shifts 128 random bits through all 16 scan chains of the final netlist in Icarus |
