@@ -6,7 +6,8 @@ set flow_dir [file dirname [info script]]
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
-# Repair setup and legalize
+# Repair setup and legalize. The detailed placement step does not bar the dont-use cells itself.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing_helper -setup
 detailed_placement
 optimize_mirroring
