@@ -51,6 +51,8 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_post.tcl
+# Keep one rail stack in three along each M9 strap
+export TX_DPD_STACK_STRIDE ?= 3
 
 # Placement
 # Spread the cells close to the starting utilization, so the lanes reach both edges
@@ -82,6 +84,7 @@ export HOLD_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 
 # Final
 # The macros have abstracts only, so their GDS cells stay empty and are listed as such.
@@ -108,8 +111,9 @@ endif
 STAGE_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 $(STAGE_DIR)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
 $(STAGE_DIR)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(FLOW_DIR)/vt_setup.tcl $(wildcard $(FLOW_DIR)/scan_swap.tcl)
-$(STAGE_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
+$(STAGE_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL) $(FLOW_DIR)/grid_thin.tcl
 $(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 $(STAGE_DIR)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(STAGE_DIR)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/vt_setup.tcl $(LAYER_PARASITICS_FILE)
 $(STAGE_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(STAGE_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/grid_cleanup.tcl

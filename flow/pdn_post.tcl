@@ -84,6 +84,10 @@ foreach net_name {VDD VSS} {
 }
 puts "Laid $strap_count M8 straps in $segment_count segments"
 
+# Thin the rail stacks
+source [file join [file dirname [info script]] grid_thin.tcl]
+thin_rail_stacks $::env(TX_DPD_STACK_STRIDE)
+
 # Check that every supply pin reaches the block pins. The tie cells are not placed yet, so only
 # fixed cells are judged here.
 foreach net {VDD VSS} {
