@@ -1,7 +1,9 @@
 # tx_dpd build
 
 FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 6
+# Every stage of make signoff runs at this thread count, since the placer, the router and repair
+# repeat their results exactly only at a fixed count
+THREADS = 14
 DESIGN_CONFIG ?= $(CURDIR)/flow/config.mk
 FLOW_VARIANT ?= base
 WORK_HOME := $(CURDIR)/build/flow
@@ -150,10 +152,10 @@ reset-sim-fault:
 		--work $(GATESIM_FAULT)/reset > $(GATESIM_FAULT)/reset.out 2>&1
 	grep -E "FAIL: ahb_hreadyout" $(GATESIM_FAULT)/reset.out
 
-# The routed ECO with a full detailed route: the repair of eco-route (slew, the scan_en tree, hold
-# with REROUTE_HOLD_MARGIN at both corners, setup), then every signal net's wires are destroyed with
-# its guides kept, and the flow's own detailed route, fill and copy steps route the block again in
-# the variant reroute. About three hours at 14 threads.
+# Recovery only, outside make signoff: the routed ECO with a full detailed route. The repair of
+# eco-route (slew, the scan_en tree, hold with REROUTE_HOLD_MARGIN at both corners, setup), then
+# every signal net's wires are destroyed with its guides kept, and the flow's own detailed route,
+# fill and copy steps route the block again in the variant reroute. About three hours at 14 threads.
 # It always starts from the base variant's routed database, whatever FLOW_VARIANT a later target
 # names: with FLOW_VARIANT=eco, the views' prerequisites would otherwise run the repair again on
 # the ECO's own database.
@@ -181,9 +183,10 @@ $(REROUTE_DB): $(BASE_RESULTS)/5_route.odb flow/eco.tcl flow/eco_extract.tcl
 	$(ORFS) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Post-route ECO on the routed database, as its own variant. make signoff runs the flavour-swap
-# ECO, which needs no routing: threshold-voltage swaps for setup margin and for hold, chosen on the
-# extracted wires. make eco-route repairs slew, hold and setup with new and resized cells and routes
-# them incrementally; on route-3 its route stopped with DRT-1231 (runs/eco_3.rst).
+# ECO on the base variant's route, which needs no routing: threshold-voltage swaps for setup margin
+# and for hold, chosen on the extracted wires. make eco-route repairs slew, hold and setup with new
+# and resized cells and routes them incrementally; on route-3 its route stopped with DRT-1231
+# (runs/eco_3.rst).
 ECO_VARIANT = eco
 ECO_RESULTS = $(WORK_HOME)/results/asap7/tx_dpd/$(ECO_VARIANT)
 ECO_HOLD_MARGIN ?= 8
@@ -193,13 +196,13 @@ ECO_DRT_END_ITER ?= 20
 ECO_COPIES = 1_2_yosys.v 1_synth.sdc 5_route.sdc scan_chains.txt clock_period.txt mem.json
 ECO_SCRIPTS = flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_vt_apply.tcl
 ECO_DB = $(ECO_RESULTS)/6_final.gds
-# The flavour swaps start from the rerouted database
-ECO_SOURCE = $(REROUTE_RESULTS)
+# The flavour swaps start from the flow's own route
+ECO_SOURCE = $(BASE_RESULTS)
 
 # The ECO runs again only when the routed database or an ECO script is newer than its GDS
 .PHONY: eco eco-route eco-finish
 eco:
-	$(MAKE) reroute
+	$(ORFS) FLOW_VARIANT=$(BASE_VARIANT) route
 	$(MAKE) $(ECO_DB)
 
 $(ECO_DB): $(ECO_SOURCE)/5_route.odb $(ECO_SCRIPTS)
