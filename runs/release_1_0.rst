@@ -1,10 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 of tx_dpd is the git tag tx_dpd-1.0. Its design is the final
+Release 1.0 of tx_dpd is commit 924ba9b, tagged tx_dpd-1.0. Its design is the final
 database of signoff-3: route-3's routed database with the flavour-swap ECO
 eco-4, built by ``make signoff`` at commit 47c5b51 in a clone with an empty
-build folder (runs/signoff_3.rst). The tag's commit adds to 47c5b51 only run
+build folder (runs/signoff_3.rst). Commit 924ba9b adds to 47c5b51 only run
 records, documents and the renewed pending list, none of which changes the
 flow or the design.
 

@@ -1,12 +1,12 @@
 Release 1.1
 ===========
 
-Release 1.1 of tx_dpd is the git tag tx_dpd-1.1. Its design is the final
+Release 1.1 of tx_dpd is commit 4b1d026, tagged tx_dpd-1.1. Its design is the final
 database of signoff-4: route-3's placement and clock tree with the routed ECO
 eco-5 (378 cells added or resized, the whole block routed again from its
 guides, ``make reroute``) and 28 flavour swaps (``make eco``), built and
 judged by ``make signoff`` at commit 9800c1a (runs/eco_5.rst,
-runs/signoff_4.rst). The tag's commit adds to 9800c1a only run records,
+runs/signoff_4.rst). Commit 4b1d026 adds to 9800c1a only run records,
 documents and the layout picture, and the Makefile fix of 4d8e80f, which
 changes only which database ``make reroute`` starts from when a later target
 names another FLOW_VARIANT; none of them changes the design.

@@ -71,7 +71,7 @@ integration figures then ran on the same database (runs/signoff_4.rst).
 
 ## Release 1.1
 
-Release 1.1 is the tag tx_dpd-1.1. It releases the final database of
+Release 1.1 is commit 4b1d026 (tag tx_dpd-1.1). It releases the final database of
 signoff-4, which `make signoff` built and signed off at commit 9800c1a, and
 the hand-off views built from that database with `make views` at 4d8e80f
 (GDS, abstract LEF, late and early Liberty models at SS and FF, netlists with
@@ -83,7 +83,7 @@ doc/integration.rst is the guide for the module that places the block.
 
 ## Release 1.0
 
-Release 1.0 is the tag tx_dpd-1.0 (commit 924ba9b). It released the final
+Release 1.0 is commit 924ba9b (tag tx_dpd-1.0). It released the final
 database of signoff-3 (route-3 with the flavour swaps eco-4, built by
 `make signoff` at commit 47c5b51) and its views. That block was **not signed
 off**: hold at FF (-6.6 ps) and the scan_en tree's slew (2,028 pins) were
