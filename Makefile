@@ -114,6 +114,7 @@ physical-report-fault:
 	grep -E "^check die_outline +FAIL" $(PHYSICAL_FAULT)/report.out
 	grep -E "^check utilization +FAIL" $(PHYSICAL_FAULT)/report.out
 	grep -E "^check vt_mix +FAIL" $(PHYSICAL_FAULT)/report.out
+	grep -E "^check barred_cells +FAIL" $(PHYSICAL_FAULT)/report.out
 	test $$(grep -cE "^check clock_skew (SS|TT|FF) (func|shift) (core|fabric)_clk +FAIL  skew" $(PHYSICAL_FAULT)/report.out) -eq 12
 	test $$(grep -cE "^check clock_slew TT (func|shift) +FAIL  largest" $(PHYSICAL_FAULT)/report.out) -eq 2
 	for nanometres in 1 2; do \

@@ -1,4 +1,4 @@
-# Outline, utilization and Vt mix
+# Outline, utilization, Vt mix and barred cells
 
 # Print each line as it comes, for the report driver
 fconfigure stdout -buffering line
@@ -36,7 +36,7 @@ proc is_physical {master} {
 puts "physical_layout: reading $odb_file"
 if {![file exists $odb_file] || [catch {read_db $odb_file} message]} {
   set reason [expr {[file exists $odb_file] ? $message : "$odb_file does not exist"}]
-  foreach name {die_outline utilization vt_mix} {
+  foreach name {die_outline utilization vt_mix barred_cells} {
     verdict $name 0 "could not run: $reason"
   }
   exit 1
@@ -133,6 +133,31 @@ check vt_mix {
   set slvt [lindex [dict get $flavours SLVT] 0]
   set share [expr {100.0 * $slvt / $total}]
   list [expr {$share <= 20.0}] [format "SLVT %d of %d logic cells (%.1f%%), limit 20%%" $slvt $total $share]
+}
+
+# Check for barred cells
+# These are the flow's dont-use patterns. SDF* and ICG* are on that list only to keep them out of
+# repair; the scan swap and the clock gates place them on purpose.
+check barred_cells {
+  set barred {}
+  foreach inst [$block getInsts] {
+    if {[is_physical [$inst getMaster]]} {
+      continue
+    }
+    set name [[$inst getMaster] getName]
+    foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*} {
+      if {[string match $pattern $name]} {
+        dict incr barred $name
+        break
+      }
+    }
+  }
+  set count [tcl::mathop::+ 0 {*}[dict values $barred]]
+  set detail "$count instances of barred masters"
+  if {$count > 0} {
+    append detail " ([lrange $barred 0 7])"
+  }
+  list [expr {$count == 0}] $detail
 }
 
 puts "physical_layout: $failures checks failed"
