@@ -83,6 +83,10 @@ export HOLD_SLACK_MARGIN = 15
 # cell pins and the rails.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Margins of the repair at global routing over the estimate, in ps. The SRAM clock pins' hold
+# uncertainty replaces the clocks' 10 ps there.
+export TX_DPD_GRT_SETUP_MARGIN = 25
+export TX_DPD_GRT_SRAM_HOLD_UNCERTAINTY = 17
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 

@@ -1,5 +1,8 @@
 # Scan enable tree at global routing
 
+# Return the SRAM clock pins to the clocks' hold uncertainty
+unset_clock_uncertainty -hold $::sram_clock_sinks
+
 # Repair slew and load on the scan_en tree on the global routes. Every repair of the flow leaves
 # a net under case analysis alone, so scan_en is released for this repair and held low after.
 unset_case_analysis [get_ports scan_en]

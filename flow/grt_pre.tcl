@@ -10,27 +10,43 @@ set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
-# Feed each SRAM clock buffer through a new buffer beside the tree buffer that drives it. The
-# long wire to the SRAM then hangs on a net of its own, and the registers on the tree net keep
-# their slew.
-set count 0
+# Feed each SRAM clock buffer through a new buffer beside the tree buffer that drives it, from
+# that buffer's own input. The long wire to the SRAM then hangs on a net of its own, the registers
+# on the tree net keep their slew, and the SRAM clock arrives no later than the registers' clock.
+# Fed from the tree net itself, the SRAM clocks came one buffer late, and repair put about 600
+# hold buffers on the SRAM inputs.
+set feeds {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf_sram_* [$inst getName]] || [string match clkbuf_sram_feed_* [$inst getName]]} {
     continue
   }
-  set net [[$inst findITerm A] getNet]
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  insert_buffer -buffer_cell $clock_buffer -net [$net getName] -load_pins [list [$inst getName]/A] \
+  set input [$inst findITerm A]
+  set tree_buffer [[[$input getNet] getFirstOutput] getInst]
+  set parent [[$tree_buffer findITerm A] getNet]
+  $input disconnect
+  $input connect $parent
+  lappend feeds [list $inst $tree_buffer $parent]
+  puts "SRAM clock buffer [$inst getName] fed from [$parent getName], beside [$tree_buffer getName]"
+}
+
+# Estimate again after the moves, then insert the feed buffers
+estimate_parasitics -placement
+set count 0
+foreach feed $feeds {
+  lassign $feed inst tree_buffer parent
+  lassign [$tree_buffer getLocation] x y
+  insert_buffer -buffer_cell $clock_buffer -load_pins [list [$inst getName]/A] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clkbuf_sram_feed_$count -net_name clknet_sram_feed_$count
   incr count
 }
 puts "Put $count feed buffers in front of the SRAM clock buffers"
 
-# Give the slow sinks of any tree net whose slew at a clock pin passes 62 ps at SS (about 55 ps at
-# TT) buffers of their own, one for each group within 12 um, at the group's centroid. Tree
-# buffers are left where they are, so no subtree moves. Two rounds catch a group that is still
-# slow after the first.
+# Give the sinks of any tree net whose slew at a clock pin passes 62 ps at SS (about 55 ps at TT)
+# buffers of their own, one for each group within 12 um, at the group's centroid. Every register
+# of the net moves down one level, since buffering only the slow ones put 22 registers of one
+# clock gate 30 ps behind the others. Tree buffers are left where they are, so no subtree moves.
+# Two rounds catch a group that is still slow after the first.
 proc tx_dpd_slow_clock_pins {limit} {
   set pins {}
   foreach pin [get_pins -hierarchical -filter "is_clock == 1 && direction == input"] {
@@ -57,7 +73,7 @@ for {set round 0} {$round < 2} {incr round} {
     foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
       set slew [get_property $pin slew_max_rise]
       set inst [get_cells -of_objects $pin]
-      if {[string match clkbuf_* [get_full_name $inst]] || $slew <= 0.8 * $limit} {
+      if {[string match clkbuf_* [get_full_name $inst]]} {
         continue
       }
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -95,9 +111,6 @@ for {set round 0} {$round < 2} {incr round} {
         set sum_y [expr {$sum_y + $y}]
         lappend loads $name
       }
-      if {$slowest <= 0.8 * $limit} {
-        continue
-      }
       set centre [list [expr {$sum_x / [llength $loads] / $dbu}] [expr {$sum_y / [llength $loads] / $dbu}]]
       insert_buffer -buffer_cell $clock_buffer -net $net_name -load_pins $loads -location $centre \
         -buffer_name clkbuf_slew_$count -net_name clknet_slew_$count
@@ -111,6 +124,27 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 puts "[llength [tx_dpd_slow_clock_pins $limit]] clock pins above $limit ps at SS after repair"
+
+# Repair at global routing with the margins that extraction of route-3 showed the estimate
+# needs. Long M6 nets came out up to 42 ps slower on the worst setup paths, and the SRAM inputs'
+# hold 17 to 20 ps worse, since the estimate slows the short register-tree nets more than the
+# long SRAM clock feeds. The SRAM clock pins' hold uncertainty goes back to the clocks' 10 ps in
+# the post hook, before the constraints are written.
+set ::env(SETUP_SLACK_MARGIN) $::env(TX_DPD_GRT_SETUP_MARGIN)
+set ::sram_clock_sinks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+      lappend ::sram_clock_sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set_clock_uncertainty -hold $::env(TX_DPD_GRT_SRAM_HOLD_UNCERTAINTY) $::sram_clock_sinks
+puts "Setup margin $::env(SETUP_SLACK_MARGIN) ps, hold uncertainty\
+  $::env(TX_DPD_GRT_SRAM_HOLD_UNCERTAINTY) ps at [llength $::sram_clock_sinks] SRAM clock pins"
 
 # Derate M2 to M4 more than the platform's 0.25 and M5 to M7 less, so that long nets rise to the
 # upper layers. The first detailed route put 90% of its wire on M2 to M4, left M7 almost empty,
