@@ -242,6 +242,18 @@ eco-finish:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
+# Wire estimate at global routing against the extracted routed wires, net by net and path by path.
+# The ECO's first extraction is that of the base variant's route.
+RC_SPEF ?= $(ECO_RESULTS)/5_5_eco_after.spef
+.PHONY: rc-compare skew-groups
+rc-compare:
+	$(ORFS) FLOW_VARIANT=$(BASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/rc_compare.tcl RUN_LOG_NAME_STEM=rc_compare \
+		RC_ODB=$(BASE_RESULTS)/5_1_grt.odb RC_SPEF=$(RC_SPEF) RC_OUT=$(CURDIR)/build/rc_compare
+
+# Clock arrival and skew by sink group on the final database, at SS and FF
+skew-groups:
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/skew_groups.tcl RUN_LOG_NAME_STEM=skew_groups
+
 # Rebuild the design to GDS, then run sign-off and the project's own checks. Every step runs even
 # when an earlier one fails, and the target fails if any did.
 OWN_CHECKS = physical-report physical-report-fault physical-report-valid-bank-fault scan-sim scan-sim-fault \

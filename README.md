@@ -108,14 +108,16 @@ repository. Only SIGNOFF PASS from it counts as signed off.
 |---|---|
 | `make test` | The test command: lock, design, bench, coverage and mutants in `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow stages, in build/flow |
-| `make reroute` | The routed ECO with a full detailed route, written as the variant reroute: repair of slew (the scan_en tree too), hold with a 12 ps margin at SS and FF and setup with new and resized cells on route-3's extracted wires, legalization, then every signal net's wires destroyed with its guides kept and the flow's own detailed route, fill and copy steps (eco-5, runs/eco_5.rst) |
-| `make eco` | Post-route ECO on the rerouted database, written as the variant eco: extraction and timing in a session of their own, threshold-voltage swaps for 10 ps of setup margin and for hold where setup and the other hold slacks allow, applied without routing and timed again; it runs again only when the routed database or an ECO script changes |
+| `make reroute` | Recovery only, outside `make signoff`: the routed ECO with a full detailed route, written as the variant reroute: repair of slew (the scan_en tree too), hold with a 12 ps margin at SS and FF and setup with new and resized cells on route-3's extracted wires, legalization, then every signal net's wires destroyed with its guides kept and the flow's own detailed route, fill and copy steps (eco-5, runs/eco_5.rst) |
+| `make eco` | Post-route ECO on the flow's own routed database, written as the variant eco: extraction and timing in a session of their own, threshold-voltage swaps for 10 ps of setup margin and for hold where setup and the other hold slacks allow, applied without routing and timed again; it runs again only when the routed database or an ECO script changes |
 | `make eco-route` | The routed ECO with an incremental route of the repaired nets and of the nets beside them, then the swaps; its route has not finished on route-3 (runs/eco_3.rst), and `make reroute` replaces it |
-| `make signoff` | Rebuilds the design to GDS through the rerouted ECO and the swaps, runs the whole `signoff run` on the eco variant, every own check below, the views and the integration figures |
+| `make signoff` | Rebuilds the design to GDS with one detailed route and the swaps, runs the whole `signoff run` on the eco variant, every own check below, the views and the integration figures |
 | `make integration-figures` | Port budgets, register positions, reset bounds, hold margins, scan chains and the scan_en tree of the final database, at SS and FF, for the integration guide |
 | `make views`, `make views-check`, `make views-fault` | Hand-off views (GDS, abstract LEF, late and early Liberty at SS and FF, netlists, SPEF, module SDC) in build/views, their comparison with the routed block, and the comparison failing on broken views |
 | `make check-place`, `make check-floorplan` | Constraints, legality, supplies, floorplan and scan targets of the placed design |
-| `make physical-report` | Die outline, utilization, Vt mix, port-register arrival, clock-pin slew, and the slack of the word-valid and bank-select registers, at SS, TT and FF in func and shift |
+| `make physical-report` | Die outline, utilization, Vt mix, barred cells, port-register arrival, clock-pin slew, and the slack of the word-valid and bank-select registers, at SS, TT and FF in func and shift |
+| `make rc-compare` | The global-route wire estimate against the extracted routed wires, net by net, by layer and on the worst setup and hold paths, in build/rc_compare |
+| `make skew-groups` | core_clk arrival at SS and FF by sink group (lane gates, coefficient bank, free tree, SRAM clock pins) and the skew of the worst timed pairs |
 | `make scan-sim` | Shifts 128 random bits through all 16 scan chains of the final netlist in Icarus |
 | `make reset-sim` | Four-state simulation of both resets: no control output stays unknown |
 | `make *-fault` | Shows each own check failing on a broken input (floorplan, physical report and its word-valid and bank-select check, scan, reset, views) |
