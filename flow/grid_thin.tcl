@@ -1,5 +1,23 @@
 # Rail stack thinning
 
+# Return whether a box is a via or a pad of a rail stack
+proc stack_shape {box stack_vias pad_layers} {
+  if {[$box isVia]} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+    }
+    set name [$via getName]
+    foreach pattern $stack_vias {
+      if {[string match $pattern $name]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  return [expr {[[$box getTechLayer] getName] in $pad_layers && [$box getWireShapeType] ne "STRIPE"}]
+}
+
 # Keep one rail stack in every TX_DPD_STACK_STRIDE along each M9 strap, staggered from strap to
 # strap, so that every rail still reaches M9 every stride straps. Each stack puts a 54 nm pad off
 # the M6 track grid, and a stack under every rail at every strap left the detailed router about
@@ -109,34 +127,38 @@ proc thin_rail_stacks {stride} {
       }
     }
 
-    # Take out their vias and pads, which share the stack's centre
+    # Lay the net's grid again without their vias and pads, which share the stack's centre.
+    # Destroying the boxes one by one walks the wire's list each time, four minutes a net.
     foreach swire [$net getSWires] {
+      set kept {}
+      set dropped 0
       foreach box [$swire getWires] {
         set centre "[expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}]"
-        if {![dict exists $doomed $centre]} {
-          continue
+        if {[dict exists $doomed $centre] && [stack_shape $box $stack_vias $pad_layers]} {
+          incr dropped
+        } else {
+          lappend kept $box
         }
+      }
+      if {$dropped == 0} {
+        continue
+      }
+      set copy [odb::dbSWire_create $net [$swire getWireType]]
+      foreach box $kept {
         if {[$box isVia]} {
           set via [$box getTechVia]
           if {$via eq "NULL"} {
             set via [$box getBlockVia]
           }
-          set name [$via getName]
-          set match 0
-          foreach pattern $stack_vias {
-            if {[string match $pattern $name]} {
-              set match 1
-            }
-          }
-          if {!$match} {
-            continue
-          }
-        } elseif {[[$box getTechLayer] getName] ni $pad_layers || [$box getWireShapeType] eq "STRIPE"} {
-          continue
+          lassign [$box getViaXY] x y
+          odb::dbSBox_create $copy $via $x $y [$box getWireShapeType]
+        } else {
+          odb::dbSBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$box getWireShapeType] [$box getDirection]
         }
-        odb::dbSBox_destroy $box
-        incr removed_boxes
       }
+      odb::dbSWire_destroy $swire
+      incr removed_boxes $dropped
     }
     incr removed_stacks [dict size $doomed]
     puts "Thinned $net_name: [dict size $doomed] of [llength $stacks] rail stacks taken out\
