@@ -23,22 +23,46 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew and load, then hold with a margin at both corners, then setup
+# ECO_REPAIR = hold (the release path, make eco) adds hold buffers only, at most ECO_HOLD_BUFFERS of
+# them, where the extracted wires leave hold under the margin, and keeps setup at or above its
+# slack before the repair or ECO_SETUP_FLOOR, whichever is lower. Any other value (make eco-route,
+# make reroute) repairs slew and load, then hold at both corners, then setup.
+set repair_mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "all"}]
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+if {$repair_mode eq "hold"} {
+  set cells_before [llength [$block getInsts]]
+  set setup_before [sta::format_time [sta::worst_slack_cmd max] 3]
+  set setup_floor [expr {min($setup_before, $::env(ECO_SETUP_FLOOR))}]
+  set misses [find_timing_paths -path_delay min -corner BC -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $hold_margin]
+  puts "ECO hold: [llength $misses] endpoints under $hold_margin ps at FF, worst\
+    [sta::format_time [sta::worst_slack_cmd min] 3] ps; setup $setup_before ps, floor $setup_floor ps"
+  if {[llength $misses] > 0} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_floor -skip_pin_swap
+  }
+  set added [expr {[llength [$block getInsts]] - $cells_before}]
+  puts "ECO hold: $added hold buffers, worst hold [sta::format_time [sta::worst_slack_cmd min] 3] ps,\
+    setup [sta::format_time [sta::worst_slack_cmd max] 3] ps (new nets without wires)"
+  if {$added > $::env(ECO_HOLD_BUFFERS)} {
+    error "ECO hold: $added hold buffers, more than the $::env(ECO_HOLD_BUFFERS) that an\
+      incremental route is meant to take; repair hold before routing instead"
+  }
+} else {
+  repair_design -slew_margin 10 -cap_margin 10
 
-# repair_design leaves a net under case analysis alone, so the scan_en tree gets a repair of its
-# own with the case released. route-3 came out of routing with HB3xp67 buffers in that tree and
-# slews up to 1 ns on the scan flops' SE pins.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-puts "ECO after the scan_en repair: [sta::max_slew_violation_count] slew and\
-  [sta::max_capacitance_violation_count] capacitance violations"
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+  # repair_design leaves a net under case analysis alone, so the scan_en tree gets a repair of
+  # its own with the case released. route-3 came out of routing with HB3xp67 buffers in that tree
+  # and slews up to 1 ns on the scan flops' SE pins.
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  puts "ECO after the scan_en repair: [sta::max_slew_violation_count] slew and\
+    [sta::max_capacitance_violation_count] capacitance violations"
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+  repair_timing -setup -setup_margin 0 -skip_pin_swap
+}
 
 # Legalize the new and resized cells around the others
 set changed {}

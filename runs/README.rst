@@ -44,11 +44,21 @@ signoff-3 sign-off   5     +10.2   0       -6.6 (FF)  --        0         11,607
 eco-5     ECO route  5     -3.9    n/r     +10.2 (FF) --        0         --           eco_5.rst
 eco-5     swaps      5     +10.1   0       +10.2 (FF) --        --        --           eco_5.rst
 signoff-4 sign-off   5     +10.1   0       +10.2 (FF) --        0         11,630       signoff_4.rst
+grid-2    grid only  5     --      --      --         --        --        --           grid_2.rst
+rc-gap    RC compare 5     -35.8   -95.5   -6.6 (FF)  --        --        --           rc_gap.rst
+skew-1    skew only  5     --      --      --         --        --        --           skew_1.rst
+route-4   placement  5     +3.0    n/r     n/r        n/r       not run   77,846 cells route_4.rst
+route-4   clock tree 5     +1.5    n/r     +15.0      --        not run   --           route_4.rst
+route-4   glob. rte  5     +26.5   n/r     +15.0 (FF) 0 (grt)   not run   84,014 cells route_4.rst
+route-4   det. route 5     --      --      --         --        stopped   --           route_4.rst
 ========= ========== ===== ======= ======= ========== ========= ========= ============ ===================
 
 The second detailed route of route-3 and eco-5's route are timed from their
 extracted wires (the ECO's extraction session, SS and FF). eco-2's +2.5 e is the repair's own
 figure, with the new nets estimated, and that run was stopped in routing.
+rc-gap compares route-3's global-route estimate with its extraction, and its
+row gives the extracted figures. route-4's detailed route was cut off in its
+fifth pass, with 17 markers after the fourth, by a shutdown of the machine.
 
 Area at synthesis is standard-cell area without the macros. Area at
 placement is the flow's design area, cells and macros, with its utilization.
