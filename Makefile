@@ -190,12 +190,15 @@ $(REROUTE_DB): $(BASE_RESULTS)/5_route.odb flow/eco.tcl flow/eco_extract.tcl
 # (runs/eco_3.rst).
 ECO_VARIANT = eco
 ECO_RESULTS = $(WORK_HOME)/results/asap7/tx_dpd/$(ECO_VARIANT)
-ECO_HOLD_MARGIN ?= 8
+ECO_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 10
 # make eco adds hold buffers where the extracted wires leave less than this margin at FF, the
 # 12 ps that eco-5 needed, and stops if that takes more than ECO_HOLD_BUFFERS of them
 ECO_HOLD_REPAIR_MARGIN ?= 12
 ECO_HOLD_BUFFERS ?= 100
+# A hold-buffer ECO that fails, leaves markers or takes longer than this is dropped, and the swaps
+# then start from the flow's route, as they did before the hold buffers
+ECO_HOLD_SECONDS ?= 3600
 # The ECO route stops after this many passes; a route that has not converged by then is not one
 ECO_DRT_END_ITER ?= 20
 ECO_COPIES = 1_2_yosys.v 1_synth.sdc 5_route.sdc scan_chains.txt clock_period.txt mem.json
@@ -216,10 +219,14 @@ $(ECO_DB): $(ECO_SOURCE)/5_route.odb $(ECO_SCRIPTS) flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_before ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef \
 		ECO_LABEL="before the hold buffers"
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_REPAIR=hold ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_HOLD_MARGIN=$(ECO_HOLD_REPAIR_MARGIN) \
-		ECO_HOLD_BUFFERS=$(ECO_HOLD_BUFFERS) ECO_SETUP_FLOOR=$(ECO_SETUP_MARGIN) \
-		ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef
+	timeout $(ECO_HOLD_SECONDS) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco ECO_REPAIR=hold ECO_RESULTS_DIR=$(ECO_RESULTS) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_REPAIR_MARGIN) ECO_HOLD_BUFFERS=$(ECO_HOLD_BUFFERS) \
+		ECO_SETUP_FLOOR=$(ECO_SETUP_MARGIN) ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) \
+		ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef || { \
+		echo "make eco: NO HOLD BUFFERS: the hold-buffer ECO failed or did not route clean within"\
+			"$(ECO_HOLD_SECONDS) s (logs/.../eco/5_4_eco.log); the swaps start from the flow's route"; \
+		cp $(ECO_SOURCE)/5_route.odb $(ECO_RESULTS)/; }
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=5_5_eco_after ECO_SPEF=$(ECO_RESULTS)/5_5_eco_after.spef \
 		ECO_LABEL="before the swaps"

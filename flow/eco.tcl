@@ -208,6 +208,9 @@ if {[dict size $nets] > 0} {
   set markers [regexp -all -line {^\s*violation type} [read $drc]]
   close $drc
   puts "ECO detailed route left $markers markers"
+  if {$repair_mode eq "hold" && $markers > 0} {
+    error "ECO hold: the incremental route left $markers markers"
+  }
 }
 
 # Fill the rows again and connect the supplies of the new cells

@@ -55,14 +55,6 @@ foreach inst $held {
 }
 
 # Hold by slower flavours on the data path, where setup allows
-proc barred {name} {
-  foreach pattern $::env(DONT_USE_CELLS) {
-    if {[string match $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
 
 proc slower_flavour {name} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavour]} {
@@ -73,8 +65,16 @@ proc slower_flavour {name} {
     return ""
   }
   set slower $base[lindex {SL L R} [expr {$index + 1}]]
-  if {[barred $slower] || [get_lib_cells -quiet */$slower] eq ""} {
+  if {[get_lib_cells -quiet */$slower] eq ""} {
     return ""
+  }
+  # The dont-use list also bars the scan flops and clock gates, which the flow places on purpose,
+  # so that repair never takes them for other logic. Another flavour of the same cell keeps its
+  # kind, so a slower flavour stands where the cell itself matches the pattern that bars it.
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $slower] && ![string match $pattern $name]} {
+      return ""
+    }
   }
   return $slower
 }
@@ -126,7 +126,13 @@ foreach endpoint $endpoints {
   set candidates {}
   set clock_drivers {}
   set on_data 0
-  foreach pin [[$miss path] pins] {
+  # The pins run from the start to the endpoint, except on some paths from an input port, whose
+  # pins come from the endpoint back to the port: put those in the same order
+  set pins [[$miss path] pins]
+  if {[lindex $pins 0] eq [get_property $miss endpoint]} {
+    set pins [lreverse $pins]
+  }
+  foreach pin $pins {
     if {$pin eq $start} {
       set on_data 1
     }
