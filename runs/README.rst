@@ -51,6 +51,10 @@ route-4   placement  5     +3.0    n/r     n/r        n/r       not run   77,846
 route-4   clock tree 5     +1.5    n/r     +15.0      --        not run   --           route_4.rst
 route-4   glob. rte  5     +26.5   n/r     +15.0 (FF) 0 (grt)   not run   84,014 cells route_4.rst
 route-4   det. route 5     --      --      --         --        stopped   --           route_4.rst
+signoff-5 glob. rte  5     +26.5   n/r     +15.0 (FF) 0 (grt)   not run   84,014 cells signoff_5.rst
+signoff-5 det. route 5     +4.1    0       -1.9 (FF)  --        0         --           signoff_5.rst
+signoff-5 swaps      5     +22.2   0       -1.9 (FF)  --        --        --           signoff_5.rst
+signoff-5 sign-off   5     +22.2   0       -1.4 (FF)  --        0         11,403       signoff_5.rst
 ========= ========== ===== ======= ======= ========== ========= ========= ============ ===================
 
 The second detailed route of route-3 and eco-5's route are timed from their
