@@ -183,11 +183,11 @@ $(REROUTE_DB): $(BASE_RESULTS)/5_route.odb flow/eco.tcl flow/eco_extract.tcl
 	cp $(REROUTE_RESULTS)/5_route.sdc $(REROUTE_RESULTS)/5_1_grt.sdc
 	$(ORFS) FLOW_VARIANT=$(REROUTE_VARIANT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# Post-route ECO on the routed database, as its own variant. make signoff runs the flavour-swap
-# ECO on the base variant's route, which needs no routing: threshold-voltage swaps for setup margin
-# and for hold, chosen on the extracted wires. make eco-route repairs slew, hold and setup with new
-# and resized cells and routes them incrementally; on route-3 its route stopped with DRT-1231
-# (runs/eco_3.rst).
+# Post-route ECO on the routed database, as its own variant. make signoff runs make eco on the base
+# variant's route: a few hold buffers with an incremental route where extraction leaves hold under
+# its margin, then threshold-voltage swaps for setup margin and for hold, which need no routing.
+# make eco-route repairs slew, hold and setup with new and resized cells and routes them
+# incrementally; on route-3 its route stopped with DRT-1231 (runs/eco_3.rst).
 ECO_VARIANT = eco
 ECO_RESULTS = $(WORK_HOME)/results/asap7/tx_dpd/$(ECO_VARIANT)
 ECO_HOLD_MARGIN ?= 10
@@ -261,8 +261,8 @@ eco-finish:
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
 # Wire estimate at global routing against the extracted routed wires, net by net and path by path.
-# The ECO's first extraction is that of the base variant's route.
-RC_SPEF ?= $(ECO_RESULTS)/5_5_eco_after.spef
+# The ECO's first extraction is that of the base variant's route, before the hold buffers.
+RC_SPEF ?= $(ECO_RESULTS)/5_4_eco_before.spef
 .PHONY: rc-compare skew-groups
 rc-compare:
 	$(ORFS) FLOW_VARIANT=$(BASE_VARIANT) run RUN_SCRIPT=$(CURDIR)/scripts/rc_compare.tcl RUN_LOG_NAME_STEM=rc_compare \

@@ -109,7 +109,7 @@ repository. Only SIGNOFF PASS from it counts as signed off.
 | `make test` | The test command: lock, design, bench, coverage and mutants in `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow stages, in build/flow |
 | `make reroute` | Recovery only, outside `make signoff`: the routed ECO with a full detailed route, written as the variant reroute: repair of slew (the scan_en tree too), hold with a 12 ps margin at SS and FF and setup with new and resized cells on route-3's extracted wires, legalization, then every signal net's wires destroyed with its guides kept and the flow's own detailed route, fill and copy steps (eco-5, runs/eco_5.rst) |
-| `make eco` | Post-route ECO on the flow's own routed database, written as the variant eco: extraction and timing in a session of their own, threshold-voltage swaps for 10 ps of setup margin and for hold where setup and the other hold slacks allow, applied without routing and timed again; it runs again only when the routed database or an ECO script changes |
+| `make eco` | Post-route ECO on the flow's own routed database, written as the variant eco: extraction and timing in a session of their own, then hold buffers where the extracted wires leave less than 12 ps at FF (at most 100, routed incrementally with the nets beside them, and dropped if their route fails, leaves a marker or takes over an hour), then threshold-voltage swaps for 10 ps of setup margin and for hold (scan flops included) where setup and the other hold slacks allow, applied without routing and timed again; it runs again only when the routed database or an ECO script changes |
 | `make eco-route` | The routed ECO with an incremental route of the repaired nets and of the nets beside them, then the swaps; its route has not finished on route-3 (runs/eco_3.rst), and `make reroute` replaces it |
 | `make signoff` | Rebuilds the design to GDS with one detailed route and the swaps, runs the whole `signoff run` on the eco variant, every own check below, the views and the integration figures |
 | `make integration-figures` | Port budgets, register positions, reset bounds, hold margins, scan chains and the scan_en tree of the final database, at SS and FF, for the integration guide |
