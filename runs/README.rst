@@ -55,6 +55,12 @@ signoff-5 glob. rte  5     +26.5   n/r     +15.0 (FF) 0 (grt)   not run   84,014
 signoff-5 det. route 5     +4.1    0       -1.9 (FF)  --        0         --           signoff_5.rst
 signoff-5 swaps      5     +22.2   0       -1.9 (FF)  --        --        --           signoff_5.rst
 signoff-5 sign-off   5     +22.2   0       -1.4 (FF)  --        0         11,403       signoff_5.rst
+signoff-6 glob. rte  5     +26.5   n/r     +15.0 (FF) 0 (grt)   not run   84,014 cells release_1_2.rst
+signoff-6 det. route 5     +4.1    0       -1.9 (FF)  --        0         --           release_1_2.rst
+signoff-6 ECO route  5     --      --      --         --        stopped   --           release_1_2.rst
+signoff-6 swaps      5     +22.2   0       +2.1 (FF)  --        --        --           release_1_2.rst
+signoff-6 sign-off   5     +22.2   0       +2.6 (FF)  --        0         11,403       release_1_2.rst
+skew-2    skew only  5     --      --      --         --        --        --           skew_2.rst
 ========= ========== ===== ======= ======= ========== ========= ========= ============ ===================
 
 The second detailed route of route-3 and eco-5's route are timed from their
@@ -68,5 +74,5 @@ Area at synthesis is standard-cell area without the macros. Area at
 placement is the flow's design area, cells and macros, with its utilization.
 
 runs/signoff.csv is generated: ``signoff run signoff/tx_dpd.toml --record``
-writes it from the run's main figures (run signoff-4, which renewed those of
-signoff-3), and later runs are compared with it.
+writes it from the run's main figures (run signoff-6, which renewed those of
+signoff-4), and later runs are compared with it.

@@ -31,14 +31,14 @@ span fewer than stride straps, and the stagger left them none. The script now
 keeps the middle stack of any rail segment that the stagger would leave
 without one, and every stride then passed the grid check, 7 of 7 items.
 
-====== ============== ======== ======== ============== ==============
-Stride Stacks removed VDD worst VSS worst Average drop   Drop (sign-off)
-====== ============== ======== ======== ============== ==============
-1      0              4.85 mV  4.44 mV  0.20 mV        0.69%
-2      16,023         5.65 mV  6.17 mV  0.42 mV        0.88%
-3      21,358         7.05 mV  8.31 mV  0.68 mV        1.19%
-4      23,949         6.90 mV  6.80 mV  0.93 mV        0.99%
-====== ============== ======== ======== ============== ==============
+====== ============== ========= ========= ============ ================
+Stride Stacks removed VDD worst VSS worst Average drop Drop (sign-off)
+====== ============== ========= ========= ============ ================
+1      0              4.85 mV   4.44 mV   0.20 mV      0.69%
+2      16,023         5.65 mV   6.17 mV   0.42 mV      0.88%
+3      21,358         7.05 mV   8.31 mV   0.68 mV      1.19%
+4      23,949         6.90 mV   6.80 mV   0.93 mV      0.99%
+====== ============== ========= ========= ============ ================
 
 Stride 1 is signoff-4 itself. The average drop rises with the stride, while
 the worst point depends on where the stagger leaves a high-current cell (the
@@ -48,4 +48,7 @@ third of the M6 pads across each strap, with room under the block's 1.5%
 share for a placement whose hot spots fall worse. These drops rest on the
 SRAMs' typical views and are estimates.
 
-The route of route-4 (runs/route_4.rst) gives the router's side.
+The route of route-4 (runs/route_4.rst) gives the router's side. signoff-5
+and signoff-6, placed and routed on the stride-3 grid, read 1.01% on VDD and
+1.19% on VSS (8.31 mV), and their detailed routes took 1 h 6 to 1 h 10 min, with 3,015
+markers after the second pass (runs/release_1_2.rst).

@@ -1,5 +1,5 @@
 signoff-5: the first one-command make signoff, one detailed route, hold missed by 1.4 ps
-=======================================================================================
+========================================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` ran at commit 9295526 (RTL of
 f775f2b) in a fresh clone whose build/ was a link to an empty folder, at the

@@ -9,77 +9,81 @@ was sent and what the monitor ADC saw, a pass engine aligns the two and
 adapts the coefficients into a shadow bank, and an AHB-Lite slave on
 `fabric_clk` programs it all. The module places the block eight times.
 
-![Layout of tx_dpd, final database of signoff-4](doc/tx_dpd_layout.png)
+![Layout of tx_dpd, final database of signoff-6](doc/tx_dpd_layout.png)
 
-The picture shows the final database of signoff-4 (route-3 with the routed
-ECO eco-5 and its flavour swaps, drawn by `make picture`): the macros in dark
-grey along the north edge, the lane groups in blue, green, purple and cyan,
-the broadcast copies in pink, the coefficient banks in orange, the pass
-engine in olive and the other logic in light grey. Only flops carry a unit's
-colour.
+The picture shows the final database of signoff-6, the block of release 1.2,
+drawn by `make picture`: the macros in dark grey along the north edge, the
+lane groups in blue, green, purple and cyan, the broadcast copies in pink,
+the coefficient banks in orange, the pass engine in olive and the other logic
+in light grey. Only flops carry a unit's colour.
 
 ## Status
 
-The design is **signed off**: signoff-4, made by `make signoff` at commit
-9800c1a (RTL of f775f2b), reads SIGNOFF PASS with 28 checks passed and none
-open, and signoff/pending is empty. It judged route-3's placement and clock
-tree with the routed ECO eco-5, which repaired the scan_en tree, hold and
-setup with new and resized cells and routed the whole block again from its
-guides (`make reroute`), and the flavour swaps of `make eco` on top. The
-figures below come from signoff-4 unless the run column names another run.
-Every run has a record in runs/.
+The design is **signed off**: signoff-6, one `make signoff` from an empty
+build folder at commit 47af8b7 (RTL of f775f2b) with one detailed route,
+reads SIGNOFF PASS with 28 checks passed and none open, and signoff/pending
+is empty. The floorplan check, the own checks (the physical report with 0
+barred cells, the scan shift and reset simulations, and each of their fault
+targets), the views and their check (24 of 24) passed in the same command.
+The figures below come from signoff-6 unless the run column names another
+run. Every run has a record in runs/.
 
-Closed since signoff-3: hold at FF (+10.2 ps against -6.6 ps, the transmit
-SRAM pins included), the slew limit (0 pins against 2,028, worst 283.8 ps)
-and the views check (24 of 24 with the block's own clock-to-output tables,
-late and early, against 12 of 16). Figures that rest on the SRAMs' typical
-views are estimates: every path into or out of an SRAM, the power and the IR
-drop.
+Against release 1.1, the block is rebuilt by one command in 2 h 52 min at 14
+threads instead of two detailed routes in two sessions. Setup at SS gained
+12.1 ps, the core_clk skew at SS fell from 90.1 to 70.2 ps, and the netlist
+holds no barred cell (534 before). Hold at FF is +10.1 ps register to
+register but +2.6 ps on the path from `scan_in[6]` to its chain head, so the
+block keeps less than the 10 ps hold margin of release 1.1. The hold buffers
+that the post-route ECO adds after extraction stopped in routing with
+DRT-1231 and were dropped, and the flavour swaps alone reached +2.6 ps
+(runs/release_1_2.rst). The IR drop rose from 0.69% to 1.19% with the thinner
+rail stacks. Figures that rest on the SRAMs' typical views are estimates:
+every path into or out of an SRAM, the power and the IR drop.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput | 32 symbols per valid cycle | 32 in every bench run | signoff-4 | closed |
-| Latency | constant, at most 9 words | 5 words in every run | signoff-4 | closed |
-| Adaptation pass | at most 4,096 cycles | 1,175 cycles | signoff-4 | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% (second draw 97%, 90%) | signoff-4, mutants-2 | closed |
-| Coverage | 90% lines and branches | 99.48% lines, 99.26% branches, no exclusions | signoff-4 | closed |
-| Gate simulation | bench on both netlists | 22 of 22 | signoff-4 | closed |
-| Equivalence and RTL match | final netlist against synthesis and RTL | passed (scan_en = 0) | signoff-4 | closed |
-| Placed cells | about 50,000 (estimate), at most 100,000 | 86,810 (71,474 logic) | signoff-4 | over the estimate, see runs/first_synthesis.rst |
-| Outline | 1.5:1, west and east short | 215.46 by 143.64 um | signoff-4 | frozen, goal met |
-| Utilization | 48% at the start | 48.6% placed, 51.0% routed | route-3, signoff-4 | closed |
-| Setup slack, every mode and corner | 0 ps | +10.1 ps (func, SS) | signoff-4 | closed |
-| Hold slack, every mode and corner | 0 ps | +10.2 ps (FF) | signoff-4 | closed (SRAM paths estimates) |
-| Slew limit (320 ps) | no pin over | 0 pins, worst 283.8 ps at SS | signoff-4 | closed |
-| Port registers near the mean arrival | within 50 ps | +27.5 ps at SS, +22.7 ps at TT, +20.2 ps at FF | signoff-4 | closed |
-| Clock-pin slew at TT | 60 ps | 48.4 ps | signoff-4 | closed |
-| Routing | no marker | 0 markers | signoff-4 | closed |
-| DRC | clean | 0 markers of judged rules in 66 of 330 windows | signoff-4 | closed in the sampled windows |
-| LVS | clean | passed | signoff-4 | closed |
-| Power | from the workload at 1.0 GHz | 74.95 mW at TT | signoff-4 | estimate (typical SRAM views) |
-| Static IR drop | within 3% per rail, 1.5% for the block | 0.69% (4.85 mV) | signoff-4 | estimate (typical SRAM views), closed |
+| Throughput | 32 symbols per valid cycle | 32 in every bench run | signoff-6 | closed |
+| Latency | constant, at most 9 words | 5 words in every run | signoff-6 | closed |
+| Adaptation pass | at most 4,096 cycles | 1,175 cycles | signoff-6 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% (second draw 97%, 90%) | signoff-6, mutants-2 | closed |
+| Coverage | 90% lines and branches | 99.48% lines, 99.26% branches, no exclusions | signoff-6 | closed |
+| Gate simulation | bench on both netlists | 22 of 22 | signoff-6 | closed |
+| Equivalence and RTL match | final netlist against synthesis and RTL | passed (scan_en = 0) | signoff-6 | closed |
+| Placed cells | about 50,000 (estimate), at most 100,000 | 84,014 (71,474 logic) | signoff-6 | over the estimate, see runs/first_synthesis.rst |
+| Outline | 1.5:1, west and east short | 215.46 by 143.64 um | signoff-6 | frozen, goal met |
+| Utilization | 48% at the start | 50.3% routed | signoff-6 | closed |
+| Setup slack, every mode and corner | 0 ps | +22.2 ps (func, SS) | signoff-6 | closed |
+| Hold slack, every mode and corner | 0 ps | +2.6 ps (FF) | signoff-6 | closed, 10 ps margin not kept (SRAM paths estimates) |
+| Slew limit (320 ps) | no pin over | 0 pins, worst 295.6 ps at SS | signoff-6 | closed |
+| Port registers near the mean arrival | within 50 ps | +31.9 ps at SS, +26.7 ps at TT, +24.1 ps at FF | signoff-6 | closed |
+| Clock-pin slew at TT | 60 ps | 42.6 ps | signoff-6 | closed |
+| Routing | no marker | 0 markers | signoff-6 | closed |
+| DRC | clean | 0 markers of the judged rules (258 rules run) | signoff-6 | closed |
+| LVS | clean | passed | signoff-6 | closed |
+| Power | from the workload at 1.0 GHz | 74.31 mW at TT | signoff-6 | estimate (typical SRAM views) |
+| Static IR drop | within 3% per rail, 1.5% for the block | 1.19% (8.31 mV, VSS) | signoff-6 | estimate (typical SRAM views), closed |
+| Barred cells in the final netlist | none | 0 | signoff-6 | closed |
 
-The own checks (floorplan and scan, physical report, scan shift and reset
-simulations, and each of their fault targets) passed on signoff-4's final
-database in the same `make signoff`. That run's views step found a fault in
-the Makefile at 9800c1a (with FLOW_VARIANT=eco it took the ECO's database as
-the reroute's input and began to rebuild) and was stopped before it changed
-the final database. Commit 4d8e80f fixes it, and the views, their check
-(24 of 24: both Liberty models of each corner against the block's own timing,
-and the abstract against the database), their fault demonstration and the
-integration figures then ran on the same database (runs/signoff_4.rst).
+## Release 1.2
+
+Release 1.2 is the design of commit 47af8b7, released in the commit tagged
+tx_dpd-1.2. It releases the final
+database of signoff-6, which one `make signoff` built from an empty build
+folder and signed off at commit 47af8b7, and the hand-off views built from
+that database in the same command. `signoff run signoff/tx_dpd.toml
+--release` on the same database read SIGNOFF PASS, 29 checks passed, its record check passing its 19 items against runs/signoff.csv. The release record is
+runs/release_1_2.rst, and doc/integration.rst is the guide for the module
+that places the block.
 
 ## Release 1.1
 
-Release 1.1 is commit 4b1d026 (tag tx_dpd-1.1). It releases the final database of
-signoff-4, which `make signoff` built and signed off at commit 9800c1a, and
-the hand-off views built from that database with `make views` at 4d8e80f
-(GDS, abstract LEF, late and early Liberty models at SS and FF, netlists with
-and without supply pins, SPEF and the module's constraints, in build/views).
-`signoff run signoff/tx_dpd.toml --release` on the same database read
-SIGNOFF PASS, 29 checks passed, its record check passing its 19 items
-against runs/signoff.csv. The release record is runs/release_1_1.rst, and
-doc/integration.rst is the guide for the module that places the block.
+Release 1.1 is commit 4b1d026 (tag tx_dpd-1.1). It released the final
+database of signoff-4 (route-3 with the routed ECO eco-5 and its flavour
+swaps, built and signed off by `make signoff` at commit 9800c1a) and its
+views. It was signed off, with hold at FF at +10.2 ps, but no single command
+rebuilt it within a working session: it took two detailed routes in two
+sessions at 12 to 14 threads. Release 1.2 replaces it. The record is
+runs/release_1_1.rst.
 
 ## Release 1.0
 
@@ -87,8 +91,8 @@ Release 1.0 is commit 924ba9b (tag tx_dpd-1.0). It released the final
 database of signoff-3 (route-3 with the flavour swaps eco-4, built by
 `make signoff` at commit 47c5b51) and its views. That block was **not signed
 off**: hold at FF (-6.6 ps) and the scan_en tree's slew (2,028 pins) were
-open, and the views check failed two items. Release 1.1 replaces it. The
-record is runs/release_1_0.rst.
+open, and the views check failed two items. The record is
+runs/release_1_0.rst.
 
 ## Documents
 
@@ -111,7 +115,7 @@ repository. Only SIGNOFF PASS from it counts as signed off.
 | `make reroute` | Recovery only, outside `make signoff`: the routed ECO with a full detailed route, written as the variant reroute: repair of slew (the scan_en tree too), hold with a 12 ps margin at SS and FF and setup with new and resized cells on route-3's extracted wires, legalization, then every signal net's wires destroyed with its guides kept and the flow's own detailed route, fill and copy steps (eco-5, runs/eco_5.rst) |
 | `make eco` | Post-route ECO on the flow's own routed database, written as the variant eco: extraction and timing in a session of their own, then hold buffers where the extracted wires leave less than 12 ps at FF (at most 100, routed incrementally with the nets beside them, and dropped if their route fails, leaves a marker or takes over an hour), then threshold-voltage swaps for 10 ps of setup margin and for hold (scan flops included) where setup and the other hold slacks allow, applied without routing and timed again; it runs again only when the routed database or an ECO script changes |
 | `make eco-route` | The routed ECO with an incremental route of the repaired nets and of the nets beside them, then the swaps; its route has not finished on route-3 (runs/eco_3.rst), and `make reroute` replaces it |
-| `make signoff` | Rebuilds the design to GDS with one detailed route and the swaps, runs the whole `signoff run` on the eco variant, every own check below, the views and the integration figures |
+| `make signoff` | Rebuilds the design to GDS at 14 threads with one detailed route and `make eco`, runs the whole `signoff run` on the eco variant, every own check below, the views and the integration figures |
 | `make integration-figures` | Port budgets, register positions, reset bounds, hold margins, scan chains and the scan_en tree of the final database, at SS and FF, for the integration guide |
 | `make views`, `make views-check`, `make views-fault` | Hand-off views (GDS, abstract LEF, late and early Liberty at SS and FF, netlists, SPEF, module SDC) in build/views, their comparison with the routed block, and the comparison failing on broken views |
 | `make check-place`, `make check-floorplan` | Constraints, legality, supplies, floorplan and scan targets of the placed design |
@@ -125,11 +129,15 @@ repository. Only SIGNOFF PASS from it counts as signed off.
 | `make picture` | Draws doc/tx_dpd_layout.png from the final database |
 | `make ci` | What CI runs: the test command, the flow through placement in the variant ci, and the placed checks, in about 20 minutes on four threads |
 
-`make signoff` takes an estimated eight and a half hours on 12 to 14 threads
-from an empty build folder, most of it in two detailed routes (2 h 38 min in
-route-3 and 2 h 18 min in eco-5). From route-3's routed database it takes
-about 4 h: 2 h 26 min for `make reroute`, 22 minutes for the swaps, 35 for
-`signoff run` and the rest for the own checks and views (eco-5, signoff-4). `make ci`
+`make signoff` runs every stage at THREADS = 14, the count that the Makefile
+pins, because placement, repair and routing repeat their results exactly only
+at a fixed count (signoff-5 and signoff-6 gave the same route). From an empty
+build folder it took 2 h 22 min in signoff-5 and 2 h 52 min in signoff-6 on a
+15-core machine with 48 GB: about 30 minutes to global routing, 1 h 6 min of
+detailed routing at up to 34 GB, 40 minutes for the post-route ECO (its
+hold-buffer step is dropped after an hour at most),
+10 minutes for `signoff run` and about 20 for the own checks, the views and
+the figures. Run nothing large beside the detailed route. `make ci`
 builds its own flow variant, ci, which reads the slow corner alone and keeps
 the global placement made for scan stitching. Its netlist, floorplan and scan
 chains are those of the sign-off flow and its checks are the same, but its
