@@ -196,6 +196,10 @@ ECO_SETUP_MARGIN ?= 10
 # 12 ps that eco-5 needed, and stops if that takes more than ECO_HOLD_BUFFERS of them
 ECO_HOLD_REPAIR_MARGIN ?= 12
 ECO_HOLD_BUFFERS ?= 100
+# Hold buffers go in only when the worst extracted hold at FF lies below this; above it the flavour
+# swaps, which need no routing, take the misses (18 of signoff-6's 20 endpoints under 10 ps went
+# to 10.7 ps or more, and the worst from -1.9 to +2.1 ps)
+ECO_HOLD_BUFFER_BELOW ?= 5
 # A hold-buffer ECO that fails, leaves markers or takes longer than this is dropped, and the swaps
 # then start from the flow's route, as they did before the hold buffers
 ECO_HOLD_SECONDS ?= 3600
@@ -222,6 +226,7 @@ $(ECO_DB): $(ECO_SOURCE)/5_route.odb $(ECO_SCRIPTS) flow/eco.tcl
 	timeout $(ECO_HOLD_SECONDS) $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco ECO_REPAIR=hold ECO_RESULTS_DIR=$(ECO_RESULTS) \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_REPAIR_MARGIN) ECO_HOLD_BUFFERS=$(ECO_HOLD_BUFFERS) \
+		ECO_HOLD_BUFFER_BELOW=$(ECO_HOLD_BUFFER_BELOW) \
 		ECO_SETUP_FLOOR=$(ECO_SETUP_MARGIN) ECO_DRT_END_ITER=$(ECO_DRT_END_ITER) \
 		ECO_SPEF=$(ECO_RESULTS)/5_4_eco_before.spef || { \
 		echo "make eco: NO HOLD BUFFERS: the hold-buffer ECO failed or did not route clean within"\

@@ -37,9 +37,17 @@ if {$repair_mode eq "hold"} {
   set setup_floor [expr {min($setup_before, $::env(ECO_SETUP_FLOOR))}]
   set misses [find_timing_paths -path_delay min -corner BC -group_path_count 1000 \
     -endpoint_path_count 1 -slack_max $hold_margin]
+  set hold_before [sta::format_time [sta::worst_slack_cmd min] 3]
   puts "ECO hold: [llength $misses] endpoints under $hold_margin ps at FF, worst\
-    [sta::format_time [sta::worst_slack_cmd min] 3] ps; setup $setup_before ps, floor $setup_floor ps"
-  if {[llength $misses] > 0} {
+    $hold_before ps; setup $setup_before ps, floor $setup_floor ps"
+  # The flavour swaps that follow need no routing. On signoff-6 they took 18 of the 20 endpoints
+  # under 10 ps to 10.7 ps or more, and the worst from -1.9 to +2.1 ps. Buffers therefore go in
+  # only when the worst hold lies below ECO_HOLD_BUFFER_BELOW, since each pass of the incremental
+  # route reads the whole die (12 minutes a pass on signoff-6).
+  if {$hold_before >= $::env(ECO_HOLD_BUFFER_BELOW)} {
+    puts "ECO hold: no hold buffers, since the worst hold of $hold_before ps is at or above\
+      $::env(ECO_HOLD_BUFFER_BELOW) ps; the flavour swaps take the rest"
+  } elseif {[llength $misses] > 0} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_floor -skip_pin_swap
   }
   set added [expr {[llength [$block getInsts]] - $cells_before}]
@@ -201,9 +209,49 @@ global_route -end_incremental
 
 # Every net keeps its guides. With other nets routed, the router's first three passes route only
 # the nets without wires, and the later passes repair markers where they are.
+# The router can stop with DRT-1231 (a pin without an access point) on a net that kept its wires,
+# as signoff-6's ECO did on g_lane[9].u_lane.negative[0]/SI in its third pass. The nets of the
+# named pins' cells, clock nets aside, then lose their wires as well, and the route runs once more.
+proc tx_dpd_eco_route {} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+      -droute_end_iter $::env(ECO_DRT_END_ITER)
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    return {}
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {[llength $pins] == 0} {
+    error "ECO detailed route failed: $message"
+  }
+  return [lmap {line pin} $pins {set pin}]
+}
 if {[dict size $nets] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(ECO_DRT_END_ITER)
+  set stuck [tx_dpd_eco_route]
+  if {[llength $stuck] > 0} {
+    set again 0
+    foreach pin $stuck {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO: no cell for the pin $pin that DRT-1231 named"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" \
+            && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr again
+        }
+      }
+    }
+    puts "ECO: DRT-1231 at [join $stuck {, }]; their cells' $again routed nets lose their wires,\
+      and the route runs again"
+    if {[llength [tx_dpd_eco_route]] > 0} {
+      error "ECO: DRT-1231 again after the second route"
+    }
+  }
   set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $drc]]
   close $drc

@@ -146,6 +146,54 @@ set_clock_uncertainty -hold $::env(TX_DPD_GRT_SRAM_HOLD_UNCERTAINTY) $::sram_clo
 puts "Setup margin $::env(SETUP_SLACK_MARGIN) ps, hold uncertainty\
   $::env(TX_DPD_GRT_SRAM_HOLD_UNCERTAINTY) ps at [llength $::sram_clock_sinks] SRAM clock pins"
 
+# The scan chains' head registers, fed from the scan_in ports through the input buffers, read hold
+# 15 to 17 ps better on the estimate than on signoff-5's and signoff-6's extraction: the estimate
+# slows the short port nets and the input buffers more than the extracted wires do. Those heads
+# ended at -1.9 and +2.6 ps at FF, the only hold endpoints under 10 ps after the ECO's swaps. Their
+# clock pins get the hold uncertainty TX_DPD_GRT_SCAN_IN_HOLD_UNCERTAINTY in place of the clocks'
+# 10 ps for this repair. The heads are found through every buffer on the way, hold buffers of the
+# earlier stages included, and go back to 10 ps in the post hook.
+set ::scan_in_head_clocks {}
+set heads {}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 20 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL"} {
+          lappend heads [$inst getName]
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+}
+set heads [lsort -unique $heads]
+foreach head $heads {
+  lappend ::scan_in_head_clocks [get_pins $head/CLK]
+}
+if {[llength $heads] != [llength [get_ports scan_in*]]} {
+  error "found [llength $heads] scan chain heads behind [llength [get_ports scan_in*]] scan_in ports"
+}
+set_clock_uncertainty -hold $::env(TX_DPD_GRT_SCAN_IN_HOLD_UNCERTAINTY) $::scan_in_head_clocks
+puts "Hold uncertainty $::env(TX_DPD_GRT_SCAN_IN_HOLD_UNCERTAINTY) ps at the [llength $heads] scan chain\
+  heads: [join $heads { }]"
+
 # Derate M2 to M4 more than the platform's 0.25 and M5 to M7 less, so that long nets rise to the
 # upper layers. The first detailed route put 90% of its wire on M2 to M4, left M7 almost empty,
 # and most of its violations were end-of-line and spacing on M2.
