@@ -61,6 +61,12 @@ signoff-6 ECO route  5     --      --      --         --        stopped   --    
 signoff-6 swaps      5     +22.2   0       +2.1 (FF)  --        --        --           release_1_2.rst
 signoff-6 sign-off   5     +22.2   0       +2.6 (FF)  --        0         11,403       release_1_2.rst
 skew-2    skew only  5     --      --      --         --        --        --           skew_2.rst
+heads-1   glob. rte  5     +26.5   n/r     +15.0 (FF) 0 (grt)   not run   84,034 cells heads_1.rst
+signoff-7 glob. rte  5     +26.5   n/r     +15.0 (FF) 0 (grt)   not run   84,034 cells release_1_3.rst
+signoff-7 det. route 5     +4.5    0       +4.7 (FF)  --        0         --           release_1_3.rst
+signoff-7 ECO route  5     --      --      --         --        stopped   --           release_1_3.rst
+signoff-7 swaps      5     +23.4   0       +10.1 (FF) --        --        --           release_1_3.rst
+signoff-7 sign-off   5     +23.4   0       +10.1 (FF) --        0         11,404       release_1_3.rst
 ========= ========== ===== ======= ======= ========== ========= ========= ============ ===================
 
 The second detailed route of route-3 and eco-5's route are timed from their
@@ -74,5 +80,5 @@ Area at synthesis is standard-cell area without the macros. Area at
 placement is the flow's design area, cells and macros, with its utilization.
 
 runs/signoff.csv is generated: ``signoff run signoff/tx_dpd.toml --record``
-writes it from the run's main figures (run signoff-6, which renewed those of
-signoff-4), and later runs are compared with it.
+writes it from the run's main figures (run signoff-7, which renewed those of
+signoff-6), and later runs are compared with it.

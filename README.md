@@ -9,9 +9,9 @@ was sent and what the monitor ADC saw, a pass engine aligns the two and
 adapts the coefficients into a shadow bank, and an AHB-Lite slave on
 `fabric_clk` programs it all. The module places the block eight times.
 
-![Layout of tx_dpd, final database of signoff-6](doc/tx_dpd_layout.png)
+![Layout of tx_dpd, final database of signoff-7](doc/tx_dpd_layout.png)
 
-The picture shows the final database of signoff-6, the block of release 1.2,
+The picture shows the final database of signoff-7, the block of release 1.3,
 drawn by `make picture`: the macros in dark grey along the north edge, the
 lane groups in blue, green, purple and cyan, the broadcast copies in pink,
 the coefficient banks in orange, the pass engine in olive and the other logic
@@ -19,61 +19,73 @@ in light grey. Only flops carry a unit's colour.
 
 ## Status
 
-The design is **signed off**: signoff-6, one `make signoff` from an empty
-build folder at commit 47af8b7 (RTL of f775f2b) with one detailed route,
+The design is **signed off**: signoff-7, one `make signoff` from an empty
+build folder at commit 1c75b52 (RTL of f775f2b) with one detailed route,
 reads SIGNOFF PASS with 28 checks passed and none open, and signoff/pending
 is empty. The floorplan check, the own checks (the physical report with 0
 barred cells, the scan shift and reset simulations, and each of their fault
 targets), the views and their check (24 of 24) passed in the same command.
-The figures below come from signoff-6 unless the run column names another
+The figures below come from signoff-7 unless the run column names another
 run. Every run has a record in runs/.
 
-Against release 1.1, the block is rebuilt by one command in 2 h 52 min at 14
-threads instead of two detailed routes in two sessions. Setup at SS gained
-12.1 ps, the core_clk skew at SS fell from 90.1 to 70.2 ps, and the netlist
-holds no barred cell (534 before). Hold at FF is +10.1 ps register to
-register but +2.6 ps on the path from `scan_in[6]` to its chain head, so the
-block keeps less than the 10 ps hold margin of release 1.1. The hold buffers
-that the post-route ECO adds after extraction stopped in routing with
-DRT-1231 and were dropped, and the flavour swaps alone reached +2.6 ps
-(runs/release_1_2.rst). The IR drop rose from 0.69% to 1.19% with the thinner
-rail stacks. Figures that rest on the SRAMs' typical views are estimates:
-every path into or out of an SRAM, the power and the IR drop.
+Against release 1.1, the block is rebuilt by one command in 3 h 20 min at 14
+threads instead of two detailed routes in two sessions, and it keeps every
+margin of release 1.1. Setup at SS gained 13.3 ps, hold at FF is +10.1 ps
+(release 1.1 +10.2 ps, release 1.2 +2.6 ps), the core_clk skew at SS fell
+from 90.1 to 68.5 ps, and the netlist holds no barred cell (534 before). The
+paths from the scan inputs to the chain heads, which set release 1.2's hold
+figure, now get their own hold margin at global routing and read +17.9 ps or
+more (runs/heads_1.rst). The hold buffers that the post-route ECO adds after
+extraction did not route within the hour again and were dropped, and the
+flavour swaps alone took hold to +10.1 ps (runs/release_1_3.rst). The IR drop
+is 1.19% with the thinner rail stacks (0.69% in release 1.1). Figures that
+rest on the SRAMs' typical views are estimates: every path into or out of an
+SRAM, the power and the IR drop.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput | 32 symbols per valid cycle | 32 in every bench run | signoff-6 | closed |
-| Latency | constant, at most 9 words | 5 words in every run | signoff-6 | closed |
-| Adaptation pass | at most 4,096 cycles | 1,175 cycles | signoff-6 | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% (second draw 97%, 90%) | signoff-6, mutants-2 | closed |
-| Coverage | 90% lines and branches | 99.48% lines, 99.26% branches, no exclusions | signoff-6 | closed |
-| Gate simulation | bench on both netlists | 22 of 22 | signoff-6 | closed |
-| Equivalence and RTL match | final netlist against synthesis and RTL | passed (scan_en = 0) | signoff-6 | closed |
-| Placed cells | about 50,000 (estimate), at most 100,000 | 84,014 (71,474 logic) | signoff-6 | over the estimate, see runs/first_synthesis.rst |
-| Outline | 1.5:1, west and east short | 215.46 by 143.64 um | signoff-6 | frozen, goal met |
-| Utilization | 48% at the start | 50.3% routed | signoff-6 | closed |
-| Setup slack, every mode and corner | 0 ps | +22.2 ps (func, SS) | signoff-6 | closed |
-| Hold slack, every mode and corner | 0 ps | +2.6 ps (FF) | signoff-6 | closed, 10 ps margin not kept (SRAM paths estimates) |
-| Slew limit (320 ps) | no pin over | 0 pins, worst 295.6 ps at SS | signoff-6 | closed |
-| Port registers near the mean arrival | within 50 ps | +31.9 ps at SS, +26.7 ps at TT, +24.1 ps at FF | signoff-6 | closed |
-| Clock-pin slew at TT | 60 ps | 42.6 ps | signoff-6 | closed |
-| Routing | no marker | 0 markers | signoff-6 | closed |
-| DRC | clean | 0 markers of the judged rules (258 rules run) | signoff-6 | closed |
-| LVS | clean | passed | signoff-6 | closed |
-| Power | from the workload at 1.0 GHz | 74.31 mW at TT | signoff-6 | estimate (typical SRAM views) |
-| Static IR drop | within 3% per rail, 1.5% for the block | 1.19% (8.31 mV, VSS) | signoff-6 | estimate (typical SRAM views), closed |
-| Barred cells in the final netlist | none | 0 | signoff-6 | closed |
+| Throughput | 32 symbols per valid cycle | 32 in every bench run | signoff-7 | closed |
+| Latency | constant, at most 9 words | 5 words in every run | signoff-7 | closed |
+| Adaptation pass | at most 4,096 cycles | 1,175 cycles | signoff-7 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% (second draw 97%, 90%) | signoff-7, mutants-2 | closed |
+| Coverage | 90% lines and branches | 99.48% lines, 99.26% branches, no exclusions | signoff-7 | closed |
+| Gate simulation | bench on both netlists | 22 of 22 | signoff-7 | closed |
+| Equivalence and RTL match | final netlist against synthesis and RTL | passed (scan_en = 0) | signoff-7 | closed |
+| Placed cells | about 50,000 (estimate), at most 100,000 | 84,034 (71,474 logic) | signoff-7 | over the estimate, see runs/first_synthesis.rst |
+| Outline | 1.5:1, west and east short | 215.46 by 143.64 um | signoff-7 | frozen, goal met |
+| Utilization | 48% at the start | 50.3% routed | signoff-7 | closed |
+| Setup slack, every mode and corner | 0 ps | +23.4 ps (func, SS) | signoff-7 | closed |
+| Hold slack, every mode and corner | 0 ps | +10.1 ps (FF) | signoff-7 | closed, 10 ps margin kept (SRAM paths estimates) |
+| Slew limit (320 ps) | no pin over | 0 pins, worst 301.4 ps at SS | signoff-7 | closed |
+| Port registers near the mean arrival | within 50 ps | +32.7 ps at SS, +27.3 ps at TT, +24.5 ps at FF | signoff-7 | closed |
+| Clock-pin slew at TT | 60 ps | 43.8 ps | signoff-7 | closed |
+| Routing | no marker | 0 markers | signoff-7 | closed |
+| DRC | clean | 0 markers of the judged rules (258 rules run) | signoff-7 | closed |
+| LVS | clean | passed | signoff-7 | closed |
+| Power | from the workload at 1.0 GHz | 74.31 mW at TT | signoff-7 | estimate (typical SRAM views) |
+| Static IR drop | within 3% per rail, 1.5% for the block | 1.19% (8.31 mV, VSS) | signoff-7 | estimate (typical SRAM views), closed |
+| Barred cells in the final netlist | none | 0 | signoff-7 | closed |
+
+## Release 1.3
+
+Release 1.3 is the design of commit 1c75b52. It releases the final database
+of signoff-7, which one `make signoff` built from an empty build folder and
+signed off at commit 1c75b52, and the hand-off views built from that
+database in the same command. `signoff run signoff/tx_dpd.toml --release` on
+the same database read SIGNOFF PASS, 29 checks passed, its record check
+passing its 19 items against runs/signoff.csv. The release record is
+runs/release_1_3.rst, and doc/integration.rst is the guide for the module
+that places the block.
 
 ## Release 1.2
 
-Release 1.2 is the design of commit 47af8b7, released in the commit tagged
-tx_dpd-1.2. It releases the final
-database of signoff-6, which one `make signoff` built from an empty build
-folder and signed off at commit 47af8b7, and the hand-off views built from
-that database in the same command. `signoff run signoff/tx_dpd.toml
---release` on the same database read SIGNOFF PASS, 29 checks passed, its record check passing its 19 items against runs/signoff.csv. The release record is
-runs/release_1_2.rst, and doc/integration.rst is the guide for the module
-that places the block.
+Release 1.2 is the design of commit 47af8b7 (release commit 7dfde42, tag
+tx_dpd-1.2). It released the final database of signoff-6, which one `make
+signoff` built from an empty build folder and signed off. Hold at FF was
++2.6 ps on the path from `scan_in[6]` to its chain head, short of the 10 ps
+margin of release 1.1, and the clone was brought from 56fd205 to 47af8b7
+during its detailed route. Release 1.3 replaces it. The record is
+runs/release_1_2.rst.
 
 ## Release 1.1
 
@@ -82,7 +94,7 @@ database of signoff-4 (route-3 with the routed ECO eco-5 and its flavour
 swaps, built and signed off by `make signoff` at commit 9800c1a) and its
 views. It was signed off, with hold at FF at +10.2 ps, but no single command
 rebuilt it within a working session: it took two detailed routes in two
-sessions at 12 to 14 threads. Release 1.2 replaces it. The record is
+sessions at 12 to 14 threads. Releases 1.2 and 1.3 replace it. The record is
 runs/release_1_1.rst.
 
 ## Release 1.0
@@ -113,7 +125,7 @@ repository. Only SIGNOFF PASS from it counts as signed off.
 | `make test` | The test command: lock, design, bench, coverage and mutants in `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow stages, in build/flow |
 | `make reroute` | Recovery only, outside `make signoff`: the routed ECO with a full detailed route, written as the variant reroute: repair of slew (the scan_en tree too), hold with a 12 ps margin at SS and FF and setup with new and resized cells on route-3's extracted wires, legalization, then every signal net's wires destroyed with its guides kept and the flow's own detailed route, fill and copy steps (eco-5, runs/eco_5.rst) |
-| `make eco` | Post-route ECO on the flow's own routed database, written as the variant eco: extraction and timing in a session of their own, then hold buffers where the extracted wires leave less than 12 ps at FF (at most 100, routed incrementally with the nets beside them, and dropped if their route fails, leaves a marker or takes over an hour), then threshold-voltage swaps for 10 ps of setup margin and for hold (scan flops included) where setup and the other hold slacks allow, applied without routing and timed again; it runs again only when the routed database or an ECO script changes |
+| `make eco` | Post-route ECO on the flow's own routed database, written as the variant eco: extraction and timing in a session of their own, then, only if the worst extracted hold at FF is under 5 ps, hold buffers where the extracted wires leave less than 12 ps (at most 100, routed incrementally with the nets beside them, routed once more after DRT-1231, and dropped if their route fails, leaves a marker or takes over an hour), then threshold-voltage swaps for 10 ps of setup margin and for hold (scan flops included) where setup and the other hold slacks allow, applied without routing and timed again; it runs again only when the routed database or an ECO script changes |
 | `make eco-route` | The routed ECO with an incremental route of the repaired nets and of the nets beside them, then the swaps; its route has not finished on route-3 (runs/eco_3.rst), and `make reroute` replaces it |
 | `make signoff` | Rebuilds the design to GDS at 14 threads with one detailed route and `make eco`, runs the whole `signoff run` on the eco variant, every own check below, the views and the integration figures |
 | `make integration-figures` | Port budgets, register positions, reset bounds, hold margins, scan chains and the scan_en tree of the final database, at SS and FF, for the integration guide |
@@ -132,12 +144,12 @@ repository. Only SIGNOFF PASS from it counts as signed off.
 `make signoff` runs every stage at THREADS = 14, the count that the Makefile
 pins, because placement, repair and routing repeat their results exactly only
 at a fixed count (signoff-5 and signoff-6 gave the same route). From an empty
-build folder it took 2 h 22 min in signoff-5 and 2 h 52 min in signoff-6 on a
-15-core machine with 48 GB: about 30 minutes to global routing, 1 h 6 min of
-detailed routing at up to 34 GB, 40 minutes for the post-route ECO (its
-hold-buffer step is dropped after an hour at most),
-10 minutes for `signoff run` and about 20 for the own checks, the views and
-the figures. Run nothing large beside the detailed route. `make ci`
+build folder it took 2 h 52 min in signoff-6 and 3 h 20 min in signoff-7 on a
+15-core machine with 48 GB: about 20 minutes to global routing, 1 h 6 min to
+1 h 14 min of detailed routing at up to 36 GB, 10 minutes for the post-route
+ECO without hold buffers and up to an hour more when its hold-buffer step
+runs (it is dropped after an hour at most, as in both runs), 10 minutes for
+`signoff run` and about 30 for the own checks, the views and the figures. Run nothing large beside the detailed route. `make ci`
 builds its own flow variant, ci, which reads the slow corner alone and keeps
 the global placement made for scan stitching. Its netlist, floorplan and scan
 chains are those of the sign-off flow and its checks are the same, but its
