@@ -72,6 +72,7 @@ check-floorplan-fault:
 	grep -E "check macro_gap +FAIL" $(CURDIR)/build/ci/check_floorplan_fault.out
 	grep -E "check pin_sides +FAIL" $(CURDIR)/build/ci/check_floorplan_fault.out
 	grep -E "check scan_chains +FAIL" $(CURDIR)/build/ci/check_floorplan_fault.out
+	grep -E "check clock_gates +FAIL" $(CURDIR)/build/ci/check_floorplan_fault.out
 
 early:
 	signoff run signoff/tx_dpd.toml --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(THREADS)

@@ -5,6 +5,7 @@ module dpd_host #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        ahb_hsel,
   input  logic [15:0] ahb_haddr,
@@ -61,10 +62,13 @@ module dpd_host #(
   logic        scratch_load;
   logic        scratch_write;
   logic [3:0]  scratch_strobe;
+  logic [3:0]  scratch_lane_load;
   logic        ready_next;
   logic        response_next;
   logic        rdata_load;
   logic [31:0] rdata_next;
+  logic        rdata_clock;
+  logic        strobe_clock;
 
   // Ignore burst fields and protection
   logic        unused;
@@ -103,10 +107,12 @@ module dpd_host #(
 
   // Merge scratch write data
   // Write data is taken in the data phase. A read in the same cycle sees the merged word.
+  assign scratch_lane_load = {4{scratch_write}} & scratch_strobe;
+
   always_comb begin
     scratch_next = scratch;
     for (int lane = 0; lane < 4; lane++) begin
-      if (scratch_write && scratch_strobe[lane]) begin
+      if (scratch_lane_load[lane]) begin
         scratch_next[8*lane +: 8] = ahb_hwdata[8*lane +: 8];
       end
     end
@@ -199,26 +205,64 @@ module dpd_host #(
       state <= RESUME;
       ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
-      ahb_hrdata <= '0;
-      scratch <= '0;
       scratch_write <= 1'b0;
     end else begin
       state <= state_next;
       ahb_hreadyout <= ready_next;
       ahb_hresp <= response_next;
-      if (rdata_load) begin
-        ahb_hrdata <= rdata_next;
-      end
-      scratch <= scratch_next;
       scratch_write <= scratch_load;
     end
   end
 
-  // Hold the write lanes
-  always_ff @(posedge clk) begin
-    if (scratch_load) begin
-      scratch_strobe <= strobe;
+  // Register the read data
+  // The read data is clocked only in reset and in the cycles that load it.
+  dpd_clock_gate u_rdata_gate (
+    .clk     (clk),
+    .en      (rst | rdata_load),
+    .scan_en (scan_en),
+    .gclk    (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock) begin
+    if (rst) begin
+      ahb_hrdata <= '0;
+    end else begin
+      ahb_hrdata <= rdata_next;
     end
+  end
+
+  // Register SCRATCH
+  // Each byte lane is clocked only in reset and in the data phase of a write to that lane.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_scratch_lane
+    logic lane_clock;
+
+    dpd_clock_gate u_scratch_gate (
+      .clk     (clk),
+      .en      (rst | scratch_lane_load[lane]),
+      .scan_en (scan_en),
+      .gclk    (lane_clock)
+    );
+
+    always_ff @(posedge lane_clock) begin
+      if (rst) begin
+        scratch[8*lane +: 8] <= '0;
+      end else begin
+        scratch[8*lane +: 8] <= ahb_hwdata[8*lane +: 8];
+      end
+    end
+  end
+
+  // Hold the write lanes
+  // The lanes are clocked only in the address phase of a write to SCRATCH.
+  dpd_clock_gate u_strobe_gate (
+    .clk     (clk),
+    .en      (scratch_load),
+    .scan_en (scan_en),
+    .gclk    (strobe_clock)
+  );
+
+  always_ff @(posedge strobe_clock) begin
+    scratch_strobe <= strobe;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module dpd_host_channel (
   input  logic        fabric_rst,
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        scan_en,
 
   input  logic        host_address_load,
   input  logic [15:0] host_addr,
@@ -44,6 +45,8 @@ module dpd_host_channel (
   logic        request_write;
   logic [3:0]  request_strb;
   logic [31:0] request_wdata;
+  logic        address_clock;
+  logic        data_clock;
 
   core_state_t core_state;
   logic        request_seen;
@@ -74,15 +77,30 @@ module dpd_host_channel (
   );
 
   // Hold the request fields
-  always_ff @(posedge fabric_clk) begin
-    if (host_address_load) begin
-      request_addr <= host_addr;
-      request_write <= host_write;
-      request_strb <= host_strb;
-    end
-    if (host_data_load) begin
-      request_wdata <= host_wdata;
-    end
+  // The address fields are clocked only in an address phase that loads them, the write data only in
+  // the data phase that loads it.
+  dpd_clock_gate u_address_gate (
+    .clk     (fabric_clk),
+    .en      (host_address_load),
+    .scan_en (scan_en),
+    .gclk    (address_clock)
+  );
+
+  dpd_clock_gate u_data_gate (
+    .clk     (fabric_clk),
+    .en      (host_data_load),
+    .scan_en (scan_en),
+    .gclk    (data_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
+    request_addr <= host_addr;
+    request_write <= host_write;
+    request_strb <= host_strb;
+  end
+
+  always_ff @(posedge data_clock) begin
+    request_wdata <= host_wdata;
   end
 
   // Start the request

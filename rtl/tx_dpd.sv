@@ -226,6 +226,7 @@ module tx_dpd #(
   ) u_host (
     .clk               (fabric_clk),
     .rst               (fabric_rst),
+    .scan_en           (scan_en),
     .ahb_hsel          (ahb_hsel),
     .ahb_haddr         (ahb_haddr),
     .ahb_htrans        (ahb_htrans),
@@ -256,6 +257,7 @@ module tx_dpd #(
     .fabric_rst        (fabric_rst),
     .core_clk          (core_clk),
     .core_rst          (core_rst),
+    .scan_en           (scan_en),
     .host_address_load (host_address_load),
     .host_addr         (host_addr),
     .host_write        (host_write),

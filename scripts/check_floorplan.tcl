@@ -441,6 +441,34 @@ check scan_flops {
   list [expr {[dict size $flops] > 0 && [llength $plain] == 0 && $enables == [dict size $flops] && [llength $other_clocks] == 0}] $detail
 }
 
+# Check that both domains have clock gates with their test enable on scan_en
+check clock_gates {
+  set gates [dict create core_clk 0 fabric_clk 0]
+  set enables [dict create core_clk 0 fabric_clk 0]
+  set others {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [source_port [[$inst findITerm CLK] getNet]]
+    set enable [source_port [[$inst findITerm SE] getNet]]
+    if {$clock ni {core_clk fabric_clk}} {
+      lappend others "[$inst getName] on '$clock'"
+      continue
+    }
+    dict incr gates $clock
+    if {$enable eq "scan_en"} {
+      dict incr enables $clock
+    } else {
+      lappend others "[$inst getName] SE on '$enable'"
+    }
+  }
+  set detail "[dict get $gates core_clk] core_clk gates ([dict get $enables core_clk] SE on scan_en),\
+    [dict get $gates fabric_clk] fabric_clk gates ([dict get $enables fabric_clk] SE on scan_en),\
+    [llength $others] others [lrange $others 0 2]"
+  list [expr {[dict get $enables core_clk] > 0 && [dict get $enables fabric_clk] > 0 && [llength $others] == 0}] $detail
+}
+
 # Trace the chains from scan_in to scan_out
 set traced [dict create]
 check scan_trace {

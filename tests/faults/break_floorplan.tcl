@@ -53,4 +53,16 @@ set net [[$second findITerm SI] getNet]
 [$third findITerm SI] connect $net
 puts "took [$second getName] out of chain 3"
 
+# Move the test enable of the host clock gates onto their enables
+set moved 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match u_host* [$inst getName]]} {
+    set enable [[$inst findITerm ENA] getNet]
+    [$inst findITerm SE] disconnect
+    [$inst findITerm SE] connect $enable
+    incr moved
+  }
+}
+puts "moved SE onto ENA on $moved host clock gates"
+
 write_db $::env(BREAK_TARGET)
