@@ -84,12 +84,12 @@ export HOLD_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Margins of the repair at global routing over the estimate, in ps. The SRAM clock pins' hold
-# uncertainty replaces the clocks' 10 ps there, and so does the scan chain heads'.
+# uncertainty replaces the clocks' 10 ps there, and so does that of the port registers.
 export TX_DPD_GRT_SETUP_MARGIN = 25
 export TX_DPD_GRT_SRAM_HOLD_UNCERTAINTY = 17
-# The scan chain heads behind the scan_in ports: 27 ps, so that the 15 ps repair margin leaves
-# them 32 ps on the estimate, about 15 ps after the 17 ps that extraction takes off
-export TX_DPD_GRT_SCAN_IN_HOLD_UNCERTAINTY = 27
+# The registers behind the scan_in, sym_ and obs_ ports: 27 ps, so that the 15 ps repair margin
+# leaves them 32 ps on the estimate, about 15 ps after the 17 ps that extraction takes off
+export TX_DPD_GRT_PORT_HOLD_UNCERTAINTY = 27
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 

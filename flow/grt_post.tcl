@@ -1,8 +1,8 @@
 # Scan enable tree at global routing
 
-# Return the SRAM clock pins and the scan chain heads to the clocks' hold uncertainty
+# Return the SRAM clock pins and the port registers to the clocks' hold uncertainty
 unset_clock_uncertainty -hold $::sram_clock_sinks
-unset_clock_uncertainty -hold $::scan_in_head_clocks
+unset_clock_uncertainty -hold $::port_register_clocks
 
 # Repair slew and load on the scan_en tree on the global routes. Every repair of the flow leaves
 # a net under case analysis alone, so scan_en is released for this repair and held low after.

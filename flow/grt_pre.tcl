@@ -42,6 +42,46 @@ foreach feed $feeds {
 }
 puts "Put $count feed buffers in front of the SRAM clock buffers"
 
+# Give every register that the tree leaves on a branch net, one that also drives two or more of
+# the tree's buffers, a buffer of its own beside it. signoff-8's tree hung
+# u_input.cap_word[44] on a top branch net 40 um from its driver, whose slew the estimate read
+# under 62 ps at SS and extraction at 96.6 ps at TT.
+set branch_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set tree_buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      incr tree_buffers
+    } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {$tree_buffers >= 2} {
+    lappend branch_pins {*}$registers
+  }
+}
+set branch_count 0
+foreach iterm $branch_pins {
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set name [$inst getName]/[[$iterm getMTerm] getName]
+  set net_name [[$iterm getNet] getName]
+  insert_buffer -buffer_cell $clock_buffer -net $net_name -load_pins [list $name] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clkbuf_branch_$branch_count -net_name clknet_branch_$branch_count
+  puts "Gave $name on the branch net $net_name a buffer of its own"
+  incr branch_count
+}
+puts "Put $branch_count buffers in front of registers on branch nets"
+
 # Give the sinks of any tree net whose slew at a clock pin passes 62 ps at SS (about 55 ps at TT)
 # buffers of their own, one for each group within 12 um, at the group's centroid. Every register
 # of the net moves down one level, since buffering only the slow ones put 22 registers of one
@@ -146,53 +186,57 @@ set_clock_uncertainty -hold $::env(TX_DPD_GRT_SRAM_HOLD_UNCERTAINTY) $::sram_clo
 puts "Setup margin $::env(SETUP_SLACK_MARGIN) ps, hold uncertainty\
   $::env(TX_DPD_GRT_SRAM_HOLD_UNCERTAINTY) ps at [llength $::sram_clock_sinks] SRAM clock pins"
 
-# The scan chains' head registers, fed from the scan_in ports through the input buffers, read hold
-# 15 to 17 ps better on the estimate than on signoff-5's and signoff-6's extraction: the estimate
-# slows the short port nets and the input buffers more than the extracted wires do. Those heads
-# ended at -1.9 and +2.6 ps at FF, the only hold endpoints under 10 ps after the ECO's swaps. Their
-# clock pins get the hold uncertainty TX_DPD_GRT_SCAN_IN_HOLD_UNCERTAINTY in place of the clocks'
-# 10 ps for this repair. The heads are found through every buffer on the way, hold buffers of the
-# earlier stages included, and go back to 10 ps in the post hook.
-set ::scan_in_head_clocks {}
-set heads {}
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]]} {
-    continue
-  }
-  set nets [list [$bterm getNet]]
-  for {set depth 0} {$depth < 20 && [llength $nets] > 0} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set clock [$inst findITerm CLK]
-        if {$clock ne "NULL"} {
-          lappend heads [$inst getName]
-          continue
-        }
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend next [$out getNet]
+# Registers fed from an input port through buffers alone read hold 15 to 17 ps better on the
+# estimate than on the extraction: the estimate slows the short port nets and the input buffers
+# more than the extracted wires do. The scan chain heads behind the scan_in ports ended at -1.9
+# and +2.6 ps at FF in signoff-5 and signoff-6, and the sym_data registers at +6.8 ps in
+# signoff-8, the only hold endpoints under 10 ps after the ECO's swaps. The clock pins of such
+# registers behind the scan_in, sym_ and obs_ ports get the hold uncertainty
+# TX_DPD_GRT_PORT_HOLD_UNCERTAINTY in place of the clocks' 10 ps for this repair, and go back to
+# 10 ps in the post hook. The registers are found through every buffer and inverter on the way,
+# hold buffers of the earlier stages included.
+proc tx_dpd_port_registers {block pattern} {
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || ![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 20 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[$inst findITerm CLK] ne "NULL"} {
+            lappend registers [$inst getName]
+          } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+                    && [$inst getFirstOutput] ne "NULL"} {
+            lappend next [[$inst getFirstOutput] getNet]
           }
         }
       }
+      set nets $next
     }
-    set nets $next
   }
+  return [lsort -unique $registers]
 }
-set heads [lsort -unique $heads]
-foreach head $heads {
-  lappend ::scan_in_head_clocks [get_pins $head/CLK]
-}
+
+set heads [tx_dpd_port_registers $block scan_in*]
 if {[llength $heads] != [llength [get_ports scan_in*]]} {
   error "found [llength $heads] scan chain heads behind [llength [get_ports scan_in*]] scan_in ports"
 }
-set_clock_uncertainty -hold $::env(TX_DPD_GRT_SCAN_IN_HOLD_UNCERTAINTY) $::scan_in_head_clocks
-puts "Hold uncertainty $::env(TX_DPD_GRT_SCAN_IN_HOLD_UNCERTAINTY) ps at the [llength $heads] scan chain\
-  heads: [join $heads { }]"
+set port_registers [lsort -unique [concat $heads [tx_dpd_port_registers $block sym_*] \
+  [tx_dpd_port_registers $block obs_*]]]
+set ::port_register_clocks {}
+foreach register $port_registers {
+  lappend ::port_register_clocks [get_pins $register/CLK]
+}
+set_clock_uncertainty -hold $::env(TX_DPD_GRT_PORT_HOLD_UNCERTAINTY) $::port_register_clocks
+puts "Hold uncertainty $::env(TX_DPD_GRT_PORT_HOLD_UNCERTAINTY) ps at [llength $port_registers] port\
+  registers, [llength $heads] of them scan chain heads: [join $heads { }]"
 
 # Derate M2 to M4 more than the platform's 0.25 and M5 to M7 less, so that long nets rise to the
 # upper layers. The first detailed route put 90% of its wire on M2 to M4, left M7 almost empty,
