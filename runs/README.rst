@@ -67,7 +67,19 @@ signoff-7 det. route 5     +4.5    0       +4.7 (FF)  --        0         --    
 signoff-7 ECO route  5     --      --      --         --        stopped   --           release_1_3.rst
 signoff-7 swaps      5     +23.4   0       +10.1 (FF) --        --        --           release_1_3.rst
 signoff-7 sign-off   5     +23.4   0       +10.1 (FF) --        0         11,404       release_1_3.rst
+gating-1  placement  5     n/r     n/r     --         n/r       not run   14,593 (48%) gating_1.rst
+signoff-8 glob. rte  5     +25.3   n/r     +14.6 (FF) 0 (grt)   not run   84,490 cells signoff_8.rst
+signoff-8 det. route 5     +30.4   0       +3.1 (FF)  --        0         --           signoff_8.rst
+signoff-8 ECO route  5     --      --      --         --        stopped   --           signoff_8.rst
+signoff-8 swaps      5     +30.4   0       +6.9 (FF)  --        --        --           signoff_8.rst
+signoff-8 sign-off   5     +30.4   0       +9.0 (FF)  --        0         11,443       signoff_8.rst
+branch-1  glob. rte  5     +25.7   n/r     +14.6 (FF) 0 (grt)   not run   84,669 cells signoff_8.rst
 ========= ========== ===== ======= ======= ========== ========= ========= ============ ===================
+
+gating-1 is the CI variant's placement of the RTL with the fabric clock
+gates, and its figures are not comparable with the sign-off flow's.
+signoff-8 did not sign off: one register clock pin has 96.6 ps of slew at
+TT (runs/signoff_8.rst).
 
 The second detailed route of route-3 and eco-5's route are timed from their
 extracted wires (the ECO's extraction session, SS and FF). eco-2's +2.5 e is the repair's own

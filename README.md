@@ -19,52 +19,54 @@ in light grey. Only flops carry a unit's colour.
 
 ## Status
 
-The design is **signed off**: signoff-7, one `make signoff` from an empty
-build folder at commit 1c75b52 (RTL of f775f2b) with one detailed route,
-reads SIGNOFF PASS with 28 checks passed and none open, and signoff/pending
-is empty. The floorplan check, the own checks (the physical report with 0
-barred cells, the scan shift and reset simulations, and each of their fault
-targets), the views and their check (24 of 24) passed in the same command.
-The figures below come from signoff-7 unless the run column names another
-run. Every run has a record in runs/.
+The design at this commit is **not signed off**. Its RTL puts the
+`fabric_clk` registers that load on an enable behind clock gates, as the
+`core_clk` units already were (runs/gating_1.rst). signoff-8, one `make
+signoff` of that RTL at commit c6c2246 from an empty build folder with one
+detailed route, read SIGNOFF FAIL: 27 checks passed and the clock check
+failed on one register clock pin, `u_input.cap_word[44]`, with 96.6 ps of
+slew at TT against 60 ps. The clock tree left that register on a branch net
+40 um from its driver. The project's physical report fails on the same pin,
+and signoff/pending lists both. The floorplan check with its new clock-gate
+check, the scan shift simulation through all 16 chains, the reset
+simulation, the views check and every fault target passed. Hold at FF read
++9.0 ps, within the limit but under the block's 10 ps margin, on the
+`sym_data` port paths (runs/signoff_8.rst).
 
-Against release 1.1, the block is rebuilt by one command in 3 h 20 min at 14
-threads instead of two detailed routes in two sessions, and it keeps every
-margin of release 1.1. Setup at SS gained 13.3 ps, hold at FF is +10.1 ps
-(release 1.1 +10.2 ps, release 1.2 +2.6 ps), the core_clk skew at SS fell
-from 90.1 to 68.5 ps, and the netlist holds no barred cell (534 before). The
-paths from the scan inputs to the chain heads, which set release 1.2's hold
-figure, now get their own hold margin at global routing and read +17.9 ps or
-more (runs/heads_1.rst). The hold buffers that the post-route ECO adds after
-extraction did not route within the hour again and were dropped, and the
-flavour swaps alone took hold to +10.1 ps (runs/release_1_3.rst). The IR drop
-is 1.19% with the thinner rail stacks (0.69% in release 1.1). Figures that
-rest on the SRAMs' typical views are estimates: every path into or out of an
-SRAM, the power and the IR drop.
+From commit 966df05 the flow gives a register on a branch net a clock
+buffer of its own, and extends the 27 ps of hold uncertainty at global
+routing from the scan chain heads to every register behind the `scan_in`,
+`sym_` and `obs_` ports. That fix has been judged at global routing only (branch-1), and no
+`make signoff` has run it yet. Release 1.3 below, with the RTL before the
+fabric clock gates, is the last signed-off block, and doc/integration.rst
+describes it. The figures below come from signoff-8 unless the run column
+names another run. Figures that rest on the SRAMs' typical views are
+estimates: every path into or out of an SRAM, the power and the IR drop.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput | 32 symbols per valid cycle | 32 in every bench run | signoff-7 | closed |
-| Latency | constant, at most 9 words | 5 words in every run | signoff-7 | closed |
-| Adaptation pass | at most 4,096 cycles | 1,175 cycles | signoff-7 | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% (second draw 97%, 90%) | signoff-7, mutants-2 | closed |
-| Coverage | 90% lines and branches | 99.48% lines, 99.26% branches, no exclusions | signoff-7 | closed |
-| Gate simulation | bench on both netlists | 22 of 22 | signoff-7 | closed |
-| Equivalence and RTL match | final netlist against synthesis and RTL | passed (scan_en = 0) | signoff-7 | closed |
-| Placed cells | about 50,000 (estimate), at most 100,000 | 84,034 (71,474 logic) | signoff-7 | over the estimate, see runs/first_synthesis.rst |
-| Outline | 1.5:1, west and east short | 215.46 by 143.64 um | signoff-7 | frozen, goal met |
-| Utilization | 48% at the start | 50.3% routed | signoff-7 | closed |
-| Setup slack, every mode and corner | 0 ps | +23.4 ps (func, SS) | signoff-7 | closed |
-| Hold slack, every mode and corner | 0 ps | +10.1 ps (FF) | signoff-7 | closed, 10 ps margin kept (SRAM paths estimates) |
-| Slew limit (320 ps) | no pin over | 0 pins, worst 301.4 ps at SS | signoff-7 | closed |
-| Port registers near the mean arrival | within 50 ps | +32.7 ps at SS, +27.3 ps at TT, +24.5 ps at FF | signoff-7 | closed |
-| Clock-pin slew at TT | 60 ps | 43.8 ps | signoff-7 | closed |
-| Routing | no marker | 0 markers | signoff-7 | closed |
-| DRC | clean | 0 markers of the judged rules (258 rules run) | signoff-7 | closed |
-| LVS | clean | passed | signoff-7 | closed |
-| Power | from the workload at 1.0 GHz | 74.31 mW at TT | signoff-7 | estimate (typical SRAM views) |
-| Static IR drop | within 3% per rail, 1.5% for the block | 1.19% (8.31 mV, VSS) | signoff-7 | estimate (typical SRAM views), closed |
-| Barred cells in the final netlist | none | 0 | signoff-7 | closed |
+| Throughput | 32 symbols per valid cycle | 32 in every bench run | signoff-8 | closed |
+| Latency | constant, at most 9 words | 5 words in every run | signoff-8 | closed |
+| Adaptation pass | at most 4,096 cycles | 1,175 cycles | signoff-8 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | signoff-8 | closed |
+| Coverage | 90% lines and branches | 99.48% lines, 99.25% branches, no exclusions | signoff-8 | closed |
+| Gate simulation | bench on both netlists | 22 of 22 | signoff-8 | closed |
+| Equivalence and RTL match | final netlist against synthesis and RTL | passed (scan_en = 0) | signoff-8 | closed |
+| Clock gating and scan | gating in both domains, test enable on `scan_en`, 16 chains | 246 `core_clk` and 8 `fabric_clk` gates, all with SE on `scan_en`; chain 15 of 114 flops shifts end to end | signoff-8 | closed |
+| Placed cells | about 50,000 (estimate), at most 100,000 | 84,490 (72,030 logic) | signoff-8 | over the estimate, see runs/first_synthesis.rst |
+| Outline | 1.5:1, west and east short | 215.46 by 143.64 um | signoff-8 | frozen, goal met |
+| Utilization | 48% at the start | 50.7% routed | signoff-8 | closed |
+| Setup slack, every mode and corner | 0 ps | +30.4 ps (func, SS) | signoff-8 | closed |
+| Hold slack, every mode and corner | 0 ps | +9.0 ps (FF) | signoff-8 | closed, but 1.0 ps short of the block's 10 ps margin (SRAM paths estimates) |
+| Slew limit (320 ps) | no pin over | 0 pins, worst 308.7 ps at SS | signoff-8 | closed |
+| Port registers near the mean arrival | within 50 ps | +37.3 ps at SS, +35.1 ps at TT, +33.3 ps at FF | signoff-8 | closed |
+| Clock-pin slew at TT | 60 ps | 96.6 ps at one pin | signoff-8 | open, fix judged at global routing (branch-1) |
+| Routing | no marker | 0 markers | signoff-8 | closed |
+| DRC | clean | 0 markers of the judged rules (258 rules run) | signoff-8 | closed |
+| LVS | clean | passed | signoff-8 | closed |
+| Power | from the workload at 1.0 GHz | 74.26 mW at TT | signoff-8 | estimate (typical SRAM views) |
+| Static IR drop | within 3% per rail, 1.5% for the block | 1.07% (7.49 mV) | signoff-8 | estimate (typical SRAM views), closed |
+| Barred cells in the final netlist | none | 0 | signoff-8 | closed |
 
 ## Release 1.3
 
@@ -124,9 +126,9 @@ repository. Only SIGNOFF PASS from it counts as signed off.
 |---|---|
 | `make test` | The test command: lock, design, bench, coverage and mutants in `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow stages, in build/flow |
-| `make reroute` | Recovery only, outside `make signoff`: the routed ECO with a full detailed route, written as the variant reroute: repair of slew (the scan_en tree too), hold with a 12 ps margin at SS and FF and setup with new and resized cells on route-3's extracted wires, legalization, then every signal net's wires destroyed with its guides kept and the flow's own detailed route, fill and copy steps (eco-5, runs/eco_5.rst) |
+| `make reroute` | Recovery only, outside `make signoff`: the routed ECO with a full detailed route, written as the variant reroute: repair of slew (the scan_en tree too), hold with a 12 ps margin at SS and FF and setup with new and resized cells on route-3's extracted wires, legalization, then every signal net's wires destroyed with its guides kept and the flow's own detailed route, fill and copy steps. It was run on route-3 at commit 91831fa (eco-5, runs/eco_5.rst) and is not part of `make signoff` or CI |
 | `make eco` | Post-route ECO on the flow's own routed database, written as the variant eco: extraction and timing in a session of their own, then, only if the worst extracted hold at FF is under 5 ps, hold buffers where the extracted wires leave less than 12 ps (at most 100, routed incrementally with the nets beside them, routed once more after DRT-1231, and dropped if their route fails, leaves a marker or takes over an hour), then threshold-voltage swaps for 10 ps of setup margin and for hold (scan flops included) where setup and the other hold slacks allow, applied without routing and timed again; it runs again only when the routed database or an ECO script changes |
-| `make eco-route` | The routed ECO with an incremental route of the repaired nets and of the nets beside them, then the swaps; its route has not finished on route-3 (runs/eco_3.rst), and `make reroute` replaces it |
+| `make eco-route` | Recovery only, outside `make signoff` and CI: the routed ECO with an incremental route of the repaired nets and of the nets beside them, then the swaps. It ran on route-3 with the flow/eco.tcl of commit 0b2c3d3 (eco-3, runs/eco_3.rst), where its route did not finish, and `make reroute` replaces it |
 | `make signoff` | Rebuilds the design to GDS at 14 threads with one detailed route and `make eco`, runs the whole `signoff run` on the eco variant, every own check below, the views and the integration figures |
 | `make integration-figures` | Port budgets, register positions, reset bounds, hold margins, scan chains and the scan_en tree of the final database, at SS and FF, for the integration guide |
 | `make views`, `make views-check`, `make views-fault` | Hand-off views (GDS, abstract LEF, late and early Liberty at SS and FF, netlists, SPEF, module SDC) in build/views, their comparison with the routed block, and the comparison failing on broken views |
@@ -144,11 +146,11 @@ repository. Only SIGNOFF PASS from it counts as signed off.
 `make signoff` runs every stage at THREADS = 14, the count that the Makefile
 pins, because placement, repair and routing repeat their results exactly only
 at a fixed count (signoff-5 and signoff-6 gave the same route). From an empty
-build folder it took 2 h 52 min in signoff-6 and 3 h 20 min in signoff-7 on a
+build folder it took 2 h 52 min in signoff-6, 3 h 20 min in signoff-7 and 3 h 39 min in signoff-8 on a
 15-core machine with 48 GB: about 20 minutes to global routing, 1 h 6 min to
 1 h 14 min of detailed routing at up to 36 GB, 10 minutes for the post-route
 ECO without hold buffers and up to an hour more when its hold-buffer step
-runs (it is dropped after an hour at most, as in both runs), 10 minutes for
+runs (it is dropped after an hour at most, as in all three runs), 15 minutes for
 `signoff run` and about 30 for the own checks, the views and the figures. Run nothing large beside the detailed route. `make ci`
 builds its own flow variant, ci, which reads the slow corner alone and keeps
 the global placement made for scan stitching. Its netlist, floorplan and scan
@@ -160,9 +162,9 @@ time flat, and no partition has views of its own.
 
 ## RTL freeze
 
-The RTL is frozen at commit f775f2b, the last commit that changed rtl/ or
-models/. The first whole sign-off run called for no RTL change: every miss
-is in the layout. From here on an RTL change needs a reason from a report, a
-review or a failing test. The outline is frozen with it: die 215.46 by
+The RTL is frozen at commit c6c2246, the last commit that changed rtl/ or
+models/. It puts the fabric_clk registers that load on an enable behind
+clock gates (runs/gating_1.rst). From here on an RTL change needs a reason
+from a report, a review or a failing test. The outline is frozen with it: die 215.46 by
 143.64 um (30,948 um2), core 213.30 by 141.48 um, 1.5:1, sized for 48%
 starting utilization.
