@@ -74,6 +74,7 @@ signoff-8 ECO route  5     --      --      --         --        stopped   --    
 signoff-8 swaps      5     +30.4   0       +6.9 (FF)  --        --        --           signoff_8.rst
 signoff-8 sign-off   5     +30.4   0       +9.0 (FF)  --        0         11,443       signoff_8.rst
 branch-1  glob. rte  5     +25.7   n/r     +14.6 (FF) 0 (grt)   not run   84,669 cells signoff_8.rst
+branch-1  det. route 5     +37.5   0       +3.6 (FF)  --        0         --           signoff_8.rst
 ========= ========== ===== ======= ======= ========== ========= ========= ============ ===================
 
 gating-1 is the CI variant's placement of the RTL with the fabric clock

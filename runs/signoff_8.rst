@@ -6,7 +6,8 @@ the RTL with the fabric_clk clock gates (runs/gating_1.rst), in a fresh
 clone with build/ linked to an empty folder, at the pinned 14 threads, from
 11:14:19 to 14:53:24 (3 h 39 min 5 s), with one detailed route. It did not sign off: one
 register clock pin has 96.6 ps of slew at TT against the 60 ps limit.
-branch-1 is the global-route trial of the fix on signoff-8's clock tree.
+branch-1 is the trial of the fix on signoff-8's clock tree, through global
+and detailed routing.
 
 Verdict
 -------
@@ -153,11 +154,34 @@ Overflow                                    0            0
 Cells after the scan_en repair              84,490       84,669
 =========================================== ============ ============
 
+The flow's detailed route then ran on branch-1's database, alone at 14
+threads, in 1 h 5 min 55 s at up to 36.2 GB, with 24,498, 2,975, 1,661, 45,
+1, 1 and 0 markers. A one-thread OpenROAD session extracted the routed
+wires and timed them at SS and FF with the constraints of global routing:
+
+.. code-block:: text
+
+   worst slack max 37.5
+   worst slack min 3.6
+   largest clock-pin slew at SS: 59.030704 ps at u_input.lookahead[3]$_DFF_P_/CLK
+   u_input.cap_word[44] clock pin slew: 13.131080 ps
+   u_input.cap_word[18]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  199.3  218.9   19.6 (MET)
+   u_pass.u_adapt.gradient[1][2]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  211.3  231.3   20.1 (MET)
+
+The buffered pin reads 13.1 ps at SS in place of 104 ps, and the largest
+clock-pin slew is 59.0 ps at SS (signoff-8 read 96.6 ps at TT for 104 ps at
+SS). The
+worst hold from a ``sym_data`` port is +19.6 ps at FF and from a ``scan_in``
+port +20.1 ps, against +3.8 ps for ``sym_data`` on signoff-8's route before
+its ECO. The worst hold of the route, +3.6 ps on a register-to-register scan
+path (``u_coef_bank.g_entry[49].shadow_value[0]/SI``), is one that the
+ECO's flavour swaps can take, as they took every register path of
+signoff-8, but it also lies under the 5 ps below which the ECO tries hold
+buffers first. This route has had no ECO, fill, GDS or sign-off, and the
+slew at TT was not read.
+
 After the trial, the port-register search gained a guard for a buffer
-without an output, which changes nothing where every buffer has one. The
-fix has been judged at global routing only. No detailed route, ECO or
-sign-off has run on it, so the extracted slew of the buffered pin and the
-extracted hold of the port registers are not yet known.
+without an output, which changes nothing where every buffer has one.
 
 Against release 1.3
 -------------------

@@ -36,8 +36,10 @@ simulation, the views check and every fault target passed. Hold at FF read
 From commit 966df05 the flow gives a register on a branch net a clock
 buffer of its own, and extends the 27 ps of hold uncertainty at global
 routing from the scan chain heads to every register behind the `scan_in`,
-`sym_` and `obs_` ports. That fix has been judged at global routing only (branch-1), and no
-`make signoff` has run it yet. Release 1.3 below, with the RTL before the
+`sym_` and `obs_` ports. On signoff-8's clock tree, routed and extracted with that fix
+(branch-1), the pin reads 13.1 ps at SS in place of 104 ps and the worst
+hold from a `sym_data` port +19.6 ps at FF, but no ECO or `make signoff`
+has run it yet. Release 1.3 below, with the RTL before the
 fabric clock gates, is the last signed-off block, and doc/integration.rst
 describes it. The figures below come from signoff-8 unless the run column
 names another run. Figures that rest on the SRAMs' typical views are
@@ -60,7 +62,7 @@ estimates: every path into or out of an SRAM, the power and the IR drop.
 | Hold slack, every mode and corner | 0 ps | +9.0 ps (FF) | signoff-8 | closed, but 1.0 ps short of the block's 10 ps margin (SRAM paths estimates) |
 | Slew limit (320 ps) | no pin over | 0 pins, worst 308.7 ps at SS | signoff-8 | closed |
 | Port registers near the mean arrival | within 50 ps | +37.3 ps at SS, +35.1 ps at TT, +33.3 ps at FF | signoff-8 | closed |
-| Clock-pin slew at TT | 60 ps | 96.6 ps at one pin | signoff-8 | open, fix judged at global routing (branch-1) |
+| Clock-pin slew at TT | 60 ps | 96.6 ps at one pin | signoff-8 | open, the pin reads 13.1 ps at SS on branch-1's route |
 | Routing | no marker | 0 markers | signoff-8 | closed |
 | DRC | clean | 0 markers of the judged rules (258 rules run) | signoff-8 | closed |
 | LVS | clean | passed | signoff-8 | closed |
