@@ -97,9 +97,9 @@ there.
      - A core reset with a host request outstanding clears the acknowledge
        side, and the fabric waits with HREADYOUT low.
      - Minor
-     - The fabric ends the request with ERROR once it sees the core in
-       reset, and each reset's minimum length covers both clocks'
-       synchronizer stages.
+     - The fabric ends a request that the core had not answered with ERROR
+       once it sees the core in reset, and each reset's minimum length
+       covers both clocks' synchronizer stages.
      - core_reset
    * - DR-11
      - An OBS_PHASE write for the next capture changes the phase that a

@@ -390,12 +390,12 @@ taken still carry 0x80. Core-side host addresses get ERROR while the core is
 in reset, and a core-side access whose address phase comes 4 ``fabric_clk``
 cycles or more after ``core_rst_n`` rises is carried out.
 
-While ``fabric_rst_n`` is low, HREADYOUT is low. The fabric logic leaves reset
-at the second ``fabric_clk`` edge after the pin rises, and HREADYOUT is high
-again after the third. A transfer accepted during the reset, or in its data
-phase when the reset began, ends with ERROR after it. The core keeps
-everything, so a write already in flight at the core may or may not take
-effect.
+From the third ``fabric_clk`` edge after ``fabric_rst_n`` falls until the
+third after it rises, HREADYOUT is low. The fabric logic leaves reset at the
+second ``fabric_clk`` edge after the pin rises. A transfer accepted during the
+reset, or in its data phase when the reset began, ends with ERROR after it.
+The core keeps everything, so a write already in flight at the core may or
+may not take effect.
 
 Scan
 ----
@@ -513,10 +513,14 @@ SPEF                       tx_dpd.spef                    parasitics extracted f
 SDC for the models         tx_dpd_model.sdc               the func constraints without the clock
                                                           drivers, from which the models are written
 SDC for the module         tx_dpd_func_SS.sdc,            the constraints of each mode and corner,
-                           tx_dpd_func_FF.sdc,            with the port budgets counted from virtual
-                           tx_dpd_shift_SS.sdc,           clocks core_clk_registers and
-                           tx_dpd_shift_FF.sdc            fabric_clk_registers at the mean arrival,
-                                                          and without the SRAM derates
+                           tx_dpd_func_FF.sdc,            without the SRAM derates; the input
+                           tx_dpd_shift_SS.sdc,           budgets count from virtual clocks
+                           tx_dpd_shift_FF.sdc            core_clk_inputs and fabric_clk_inputs,
+                                                          the output budgets from core_clk_outputs
+                                                          and fabric_clk_outputs, which carry the
+                                                          early and late latencies the other way
+                                                          round; the latencies are those of the
+                                                          register nearest the mean arrival
 Mean arrivals              arrival_SS.txt, arrival_FF.txt the mean register arrival of each clock
                                                           and mode from an ideal edge at the port
 ========================== ============================== ==========================================

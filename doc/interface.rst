@@ -195,10 +195,14 @@ on or after the edge that takes transmit word ``OBS_DELAY``, and stores the
 first 512 of them. Sample n is then the monitor's sample of transmit word n
 when OBS_DELAY equals the outside path delay.
 
-The capture completes when both parts have stored 512 entries. The block is
-then complete, and it becomes the newest block. A capture that cannot finish
-(the monitor has stopped, or ``sym_valid`` has) runs until an ABORT command
-ends it, and its block is then incomplete.
+The capture completes when both parts have stored 512 entries. STATUS shows
+it from the second ``core_clk`` edge after the edge that takes the last entry,
+and CAPTURE_DONE is set one edge later. The block is then complete, and it
+becomes the newest block. A capture that cannot finish (the monitor has
+stopped, or ``sym_valid`` has) runs until an ABORT command ends it, and its
+block is then incomplete. An incomplete block holds the words and the complete
+rows of four samples stored before the capture ended, and its other entries
+are undefined.
 
 Alignment and adaptation
 ------------------------
@@ -209,7 +213,8 @@ transmit word 0 of the block (0 to 16383). x(n) is observation sample n.
 
 If a swap has been accepted since the block's trigger, the block is stale. A
 pass on a stale block writes nothing, sets the event PASS_STALE and ends at
-once.
+once. It leaves PASS_DONE, LAG, PEAK, PASS_CYCLES, VISITED and the error sums
+as they were.
 
 Alignment computes, for each lag from 0 to 63,
 
@@ -266,8 +271,9 @@ The port is an AHB-Lite slave with 16 address bits and 32 data bits.
 Register map
 ------------
 
-Every register is 32 bits wide. Signed fields read sign-extended. A write to
-a read-only register, to an unmapped address, or to a memory gets ERROR.
+Every register is 32 bits wide. Signed fields read sign-extended, and bits
+outside a field read as 0. Any access to an unmapped address gets ERROR, and
+so does a write to a read-only register or to a memory.
 
 .. list-table:: Fabric registers
    :header-rows: 1
@@ -327,7 +333,8 @@ a read-only register, to an unmapped address, or to a memory gets ERROR.
      - [0] bank_sel, [1] capture busy, [2] capture block, [3] pass busy,
        [4] pass block, [5] block 0 complete, [6] block 1 complete,
        [7] block 0 stale, [8] block 1 stale, [9] newest block,
-       [10] fill done
+       [10] fill done; [2] and [4] keep the block of the last capture and
+       the last pass started, and are 0 after a core reset
    * - 0x1014
      - EVENTS
      - RW1C
@@ -383,6 +390,9 @@ a read-only register, to an unmapped address, or to a memory gets ERROR.
      - 0
      - [9:0] signed reference level for symbol code c (0 to 3); writes
        refused with ERROR while a pass runs
+
+While a pass runs, LAG, PEAK, PASS_CYCLES and VISITED may show the previous
+pass or this one.
 
 .. list-table:: Coefficient banks
    :header-rows: 1
@@ -445,7 +455,8 @@ Where requests meet
    * - SWAP with ``sym_valid`` idle
      - bank_sel toggles at the first ``core_clk`` edge after the command
        reaches the core, and the transfer completes after that, so every
-       later shadow write goes to the new shadow bank
+       later shadow write goes to the new shadow bank. The last two words
+       taken before the command leave with the new bank.
    * - SWAP and traffic
      - the new bank takes effect on one word in all 32 lanes; words before
        it use the old bank in every lane
@@ -500,15 +511,17 @@ asserted together or apart, in any order.
        datapath
 
 While the core is in reset, and until the fabric has seen it leave reset,
-core-side addresses get ERROR, and a request that was outstanding when the
-core reset began ends with ERROR. A core-side access whose address phase
+core-side addresses get ERROR. A request that the core had not answered when
+its reset took effect ends with ERROR; one that it had answered may end
+normally with that answer. A core-side access whose address phase
 comes 4 ``fabric_clk`` cycles or more after ``core_rst_n`` rises is carried
 out; one that comes earlier may get ERROR.
 
-The fabric logic leaves reset at the second ``fabric_clk`` edge after
-``fabric_rst_n`` rises, when its synchronizer releases, and HREADYOUT is
-high again after the third edge. While the fabric logic is in reset, HREADYOUT is low. A
-transfer whose address phase was accepted during the reset (up to and
+The fabric logic enters reset at the second ``fabric_clk`` edge after
+``fabric_rst_n`` falls, and leaves it at the second edge after
+``fabric_rst_n`` rises, when its synchronizer releases. HREADYOUT is low from
+the third edge after the fall and high again after the third edge after the
+rise. A transfer whose address phase was accepted during the reset (up to and
 including that second edge), or whose data phase had begun when the reset
 started, ends with ERROR after the reset. If ``fabric_rst_n`` rises within the
 synchronizer's setup window, the release comes one edge later. A write in

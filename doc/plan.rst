@@ -187,9 +187,9 @@ a stale flag and the phase recorded at the trigger, and one newest pointer
 names the block that completed last.
 
 A trigger chooses its block by the rule in the interface specification, which
-the flags reduce to three cases. While a pass runs, the other block is chosen.
-Otherwise an incomplete block is chosen, block 0 if both are, and with both
-complete the block that is not the newest. The trigger then clears the
+the flags reduce to this: while a pass runs, the other block is chosen.
+Otherwise the block that is not the newest is chosen, or block 0 if no capture
+has completed since the core reset. The trigger then clears the
 block's complete and stale flags and copies OBS_PHASE into the block, and the
 pass later uses that copy. OBS_PHASE and OBS_DELAY writes are refused during a
 capture, so the phase seen by the monitor matches the recorded one.
@@ -305,9 +305,11 @@ A core reset alone clears the banks, bank_sel, the fill counter, the capture
 and pass state, the core registers and the core side of the host channel. The
 datapath keeps running without reset and its output is masked until the fill
 ends. The memories keep their contents. The fabric side sees the core in reset
-through a dpd_sync, ends an outstanding request with ERROR and answers
-core-side addresses with ERROR until it has seen the core leave reset. After
-reset the core side takes a request only once it has seen the request line low.
+through a dpd_sync. A request that the core had not answered when its reset
+took effect ends with ERROR; one that it had answered may end normally with
+that answer. Core-side addresses get ERROR until the fabric has seen the core
+leave reset. After reset the core side takes a request only once it has seen
+the request line low.
 
 A fabric reset alone clears the AHB state, SCRATCH and the fabric side of the
 channel. HREADYOUT is low during the reset. An address phase accepted during
@@ -612,8 +614,11 @@ Each reset at 16 ns, alone and together           reset_random   Clears and keep
                                                                  each start state
 Reset in each cycle of a host-channel transfer    reset_min      Response, register and
                                                                  bank_sel after each
-Request outstanding when a core reset begins      core_reset,    ERROR, and the request is
-                                                  reset_min      not carried out after it
+Request outstanding when a core reset begins      core_reset,    ERROR if the core had not
+                                                  reset_min      answered when its reset
+                                                                 took effect, else OKAY with
+                                                                 that answer; never carried
+                                                                 out after the reset
 Transfer in flight at a fabric reset              fabric_reset   ERROR after the reset
 ``dac_valid`` and ``dac_code`` in a core reset    every run      ``sym_valid`` two cycles
                                                                  back, 0x80 from the third
