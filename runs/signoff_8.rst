@@ -177,8 +177,17 @@ its ECO. The worst hold of the route, +3.6 ps on a register-to-register scan
 path (``u_coef_bank.g_entry[49].shadow_value[0]/SI``), is one that the
 ECO's flavour swaps can take, as they took every register path of
 signoff-8, but it also lies under the 5 ps below which the ECO tries hold
-buffers first. This route has had no ECO, fill, GDS or sign-off, and the
-slew at TT was not read.
+buffers first. This route has had no ECO, fill, GDS or sign-off.
+
+A later one-thread OpenROAD session read the same routed database and its
+extraction with the TT libraries of the kit and the SRAMs' views and the
+func constraints:
+
+.. code-block:: text
+
+   largest clock-pin slew at TT: 51.818531 ps at u_input.lookahead[3]$_DFF_P_/CLK ; pins over 50 ps: 1
+
+against the 60 ps limit at TT.
 
 After the trial, the port-register search gained a guard for a buffer
 without an output, which changes nothing where every buffer has one.
