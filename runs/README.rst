@@ -75,12 +75,20 @@ signoff-8 swaps      5     +30.4   0       +6.9 (FF)  --        --        --    
 signoff-8 sign-off   5     +30.4   0       +9.0 (FF)  --        0         11,443       signoff_8.rst
 branch-1  glob. rte  5     +25.7   n/r     +14.6 (FF) 0 (grt)   not run   84,669 cells signoff_8.rst
 branch-1  det. route 5     +37.5   0       +3.6 (FF)  --        0         --           signoff_8.rst
+signoff-9 glob. rte  5     +25.7   n/r     +14.6 (FF) 0 (grt)   not run   84,669 cells release_1_4.rst
+signoff-9 det. route 5     +37.5   0       +3.6 (FF)  --        0         --           release_1_4.rst
+signoff-9 ECO route  5     --      --      --         --        stopped   --           release_1_4.rst
+signoff-9 swaps      5     +30.2   0       +10.2 (FF) --        --        --           release_1_4.rst
+signoff-9 sign-off   5     +30.2   0       +10.2 (FF) --        0         11,455       release_1_4.rst
 ========= ========== ===== ======= ======= ========== ========= ========= ============ ===================
 
 gating-1 is the CI variant's placement of the RTL with the fabric clock
 gates, and its figures are not comparable with the sign-off flow's.
 signoff-8 did not sign off: one register clock pin has 96.6 ps of slew at
-TT (runs/signoff_8.rst).
+TT (runs/signoff_8.rst). signoff-9 is the same RTL with the flow of commit 966df05, from
+an empty build folder; its sign-off ran twice on the same final database,
+the second time after the clock-slew rows left the pending list
+(runs/release_1_4.rst).
 
 The second detailed route of route-3 and eco-5's route are timed from their
 extracted wires (the ECO's extraction session, SS and FF). eco-2's +2.5 e is the repair's own
@@ -93,5 +101,5 @@ Area at synthesis is standard-cell area without the macros. Area at
 placement is the flow's design area, cells and macros, with its utilization.
 
 runs/signoff.csv is generated: ``signoff run signoff/tx_dpd.toml --record``
-writes it from the run's main figures (run signoff-7, which renewed those of
-signoff-6), and later runs are compared with it.
+writes it from the run's main figures (run signoff-9, which renewed those of
+signoff-7), and later runs are compared with it.

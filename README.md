@@ -9,9 +9,9 @@ was sent and what the monitor ADC saw, a pass engine aligns the two and
 adapts the coefficients into a shadow bank, and an AHB-Lite slave on
 `fabric_clk` programs it all. The module places the block eight times.
 
-![Layout of tx_dpd, final database of signoff-7](doc/tx_dpd_layout.png)
+![Layout of tx_dpd, final database of signoff-9](doc/tx_dpd_layout.png)
 
-The picture shows the final database of signoff-7, the block of release 1.3,
+The picture shows the final database of signoff-9, the block of release 1.4,
 drawn by `make picture`: the macros in dark grey along the north edge, the
 lane groups in blue, green, purple and cyan, the broadcast copies in pink,
 the coefficient banks in orange, the pass engine in olive and the other logic
@@ -19,67 +19,60 @@ in light grey. Only flops carry a unit's colour.
 
 ## Status
 
-The design at this commit is **not signed off**. Its RTL puts the
-`fabric_clk` registers that load on an enable behind clock gates, as the
-`core_clk` units already were (runs/gating_1.rst). signoff-8, one `make
-signoff` of that RTL at commit c6c2246 from an empty build folder with one
-detailed route, read SIGNOFF FAIL: 27 checks passed and the clock check
-failed on one register clock pin, `u_input.cap_word[44]`, with 96.6 ps of
-slew at TT against 60 ps. The clock tree left that register on a branch net
-40 um from its driver. The project's physical report fails on the same pin,
-and signoff/pending lists both. The floorplan check with its new clock-gate
-check, the scan shift simulation through all 16 chains, the reset
-simulation, the views check and every fault target passed. Hold at FF read
-+9.0 ps, within the limit but under the block's 10 ps margin, on the
-`sym_data` port paths (runs/signoff_8.rst).
-
-From commit 966df05 the flow gives a register on a branch net a clock
-buffer of its own, and extends the 27 ps of hold uncertainty at global
-routing from the scan chain heads to every register behind the `scan_in`,
-`sym_` and `obs_` ports. On signoff-8's clock tree, routed and extracted with that fix
-(branch-1), the pin reads 13.1 ps at SS in place of 104 ps and the worst
-hold from a `sym_data` port +19.6 ps at FF, but no ECO or `make signoff`
-has run it yet. Release 1.3 below, with the RTL before the
-fabric clock gates, is the last signed-off block, and doc/integration.rst
-describes it. The figures below come from signoff-8 unless the run column
-names another run. Figures that rest on the SRAMs' typical views are
-estimates: every path into or out of an SRAM, the power and the IR drop.
+The design at this commit is signed off as release 1.4 below; nothing the flow reads has changed since commit 966df05. Clock gating covers both
+domains, 246 `core_clk` gates and 8 `fabric_clk` gates, each with its test
+enable on `scan_en` (runs/gating_1.rst). The figures below come from
+signoff-9 (runs/release_1_4.rst). Figures that rest on the SRAMs' typical
+views are estimates: every path into or out of an SRAM, the power and the
+IR drop.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput | 32 symbols per valid cycle | 32 in every bench run | signoff-8 | closed |
-| Latency | constant, at most 9 words | 5 words in every run | signoff-8 | closed |
-| Adaptation pass | at most 4,096 cycles | 1,175 cycles | signoff-8 | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | signoff-8 | closed |
-| Coverage | 90% lines and branches | 99.48% lines, 99.25% branches, no exclusions | signoff-8 | closed |
-| Gate simulation | bench on both netlists | 22 of 22 | signoff-8 | closed |
-| Equivalence and RTL match | final netlist against synthesis and RTL | passed (scan_en = 0) | signoff-8 | closed |
-| Clock gating and scan | gating in both domains, test enable on `scan_en`, 16 chains | 246 `core_clk` and 8 `fabric_clk` gates, all with SE on `scan_en`; chain 15 of 114 flops shifts end to end | signoff-8 | closed |
-| Placed cells | about 50,000 (estimate), at most 100,000 | 84,490 (72,030 logic) | signoff-8 | over the estimate, see runs/first_synthesis.rst |
-| Outline | 1.5:1, west and east short | 215.46 by 143.64 um | signoff-8 | frozen, goal met |
-| Utilization | 48% at the start | 50.7% routed | signoff-8 | closed |
-| Setup slack, every mode and corner | 0 ps | +30.4 ps (func, SS) | signoff-8 | closed |
-| Hold slack, every mode and corner | 0 ps | +9.0 ps (FF) | signoff-8 | closed, but 1.0 ps short of the block's 10 ps margin (SRAM paths estimates) |
-| Slew limit (320 ps) | no pin over | 0 pins, worst 308.7 ps at SS | signoff-8 | closed |
-| Port registers near the mean arrival | within 50 ps | +37.3 ps at SS, +35.1 ps at TT, +33.3 ps at FF | signoff-8 | closed |
-| Clock-pin slew at TT | 60 ps | 96.6 ps at one pin | signoff-8 | open, the pin reads 13.1 ps at SS on branch-1's route |
-| Routing | no marker | 0 markers | signoff-8 | closed |
-| DRC | clean | 0 markers of the judged rules (258 rules run) | signoff-8 | closed |
-| LVS | clean | passed | signoff-8 | closed |
-| Power | from the workload at 1.0 GHz | 74.26 mW at TT | signoff-8 | estimate (typical SRAM views) |
-| Static IR drop | within 3% per rail, 1.5% for the block | 1.07% (7.49 mV) | signoff-8 | estimate (typical SRAM views), closed |
-| Barred cells in the final netlist | none | 0 | signoff-8 | closed |
+| Throughput | 32 symbols per valid cycle | 32 in every bench run | signoff-9 | closed |
+| Latency | constant, at most 9 words | 5 words in every run | signoff-9 | closed |
+| Adaptation pass | at most 4,096 cycles | 1,175 cycles | signoff-9 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | signoff-9 | closed |
+| Coverage | 90% lines and branches | 99.48% lines, 99.25% branches, no exclusions | signoff-9 | closed |
+| Gate simulation | bench on both netlists | 22 of 22 | signoff-9 | closed |
+| Equivalence and RTL match | final netlist against synthesis and RTL | passed (scan_en = 0) | signoff-9 | closed |
+| Clock gating and scan | gating in both domains, test enable on `scan_en`, 16 chains | 246 `core_clk` and 8 `fabric_clk` gates, all with SE on `scan_en`; chain 15 of 114 flops shifts end to end | signoff-9 | closed |
+| Placed cells | about 50,000 (estimate), at most 100,000 | 84,669 (72,030 logic) | signoff-9 | over the estimate, see runs/first_synthesis.rst |
+| Outline | 1.5:1, west and east short | 215.46 by 143.64 um | signoff-9 | frozen, goal met |
+| Utilization | 48% at the start | 50.8% routed | signoff-9 | closed |
+| Setup slack, every mode and corner | 0 ps | +30.2 ps (func, SS) | signoff-9 | closed |
+| Hold slack, every mode and corner | 0 ps | +10.2 ps (FF) | signoff-9 | closed, with the block's 10 ps margin (SRAM paths estimates) |
+| Slew limit (320 ps) | no pin over | 0 pins, worst 292.1 ps at SS | signoff-9 | closed |
+| Port registers near the mean arrival | within 50 ps | +26.2 ps at SS, +22.1 ps at TT, +20.8 ps at FF | signoff-9 | closed |
+| Clock-pin slew at TT | 60 ps | 51.8 ps | signoff-9 | closed |
+| Routing | no marker | 0 markers | signoff-9 | closed |
+| DRC | clean | 0 markers of the judged rules (258 rules run) | signoff-9 | closed |
+| LVS | clean | passed | signoff-9 | closed |
+| Power | from the workload at 1.0 GHz | 74.31 mW at TT | signoff-9 | estimate (typical SRAM views) |
+| Static IR drop | within 3% per rail, 1.5% for the block | 1.07% (7.48 mV) | signoff-9 | estimate (typical SRAM views), closed |
+| Barred cells in the final netlist | none | 0 | signoff-9 | closed |
+
+## Release 1.4
+
+Release 1.4 is the final database of signoff-9 and the hand-off views that
+its `make signoff` built from it. signoff-9 is one `make signoff
+SIGNOFF_ARGS=--record` from an empty build folder at commit 825cc1a (RTL of
+c6c2246, flow of 966df05), 3 h 47 min with one detailed route. Its
+`signoff run` failed only the clocks check, on two signoff/pending rows
+that no longer had anything failing under them. With the rows taken off
+(commit 2a8e6bb, no flow input changed), `make signoff SIGNOFF_ARGS=--record`
+ran again in the same build folder: every flow stage was up to date, and
+`signoff run` read SIGNOFF PASS with 28 checks passed and none open. Every
+own check passed in both runs. `signoff run signoff/tx_dpd.toml --release` on the same database read
+SIGNOFF PASS, 29 checks passed, its record check passing its 19 items
+against runs/signoff.csv. The record is runs/release_1_4.rst, and doc/integration.rst is
+the guide for the module that places the block.
 
 ## Release 1.3
 
-Release 1.3 is the design of commit 1c75b52. It releases the final database
-of signoff-7, which one `make signoff` built from an empty build folder and
-signed off at commit 1c75b52, and the hand-off views built from that
-database in the same command. `signoff run signoff/tx_dpd.toml --release` on
-the same database read SIGNOFF PASS, 29 checks passed, its record check
-passing its 19 items against runs/signoff.csv. The release record is
-runs/release_1_3.rst, and doc/integration.rst is the guide for the module
-that places the block.
+Release 1.3 is the design of commit 1c75b52 (release commits 92e1428 and
+5fbcd00), the final database of signoff-7, signed off with hold at FF
++10.1 ps. Its RTL has no clock gate in the `fabric_clk` domain. Release 1.4
+replaces it. The record is runs/release_1_3.rst.
 
 ## Release 1.2
 
@@ -88,7 +81,7 @@ tx_dpd-1.2). It released the final database of signoff-6, which one `make
 signoff` built from an empty build folder and signed off. Hold at FF was
 +2.6 ps on the path from `scan_in[6]` to its chain head, short of the 10 ps
 margin of release 1.1, and the clone was brought from 56fd205 to 47af8b7
-during its detailed route. Release 1.3 replaces it. The record is
+during its detailed route. Later releases replace it. The record is
 runs/release_1_2.rst.
 
 ## Release 1.1
@@ -98,7 +91,7 @@ database of signoff-4 (route-3 with the routed ECO eco-5 and its flavour
 swaps, built and signed off by `make signoff` at commit 9800c1a) and its
 views. It was signed off, with hold at FF at +10.2 ps, but no single command
 rebuilt it within a working session: it took two detailed routes in two
-sessions at 12 to 14 threads. Releases 1.2 and 1.3 replace it. The record is
+sessions at 12 to 14 threads. Later releases replace it. The record is
 runs/release_1_1.rst.
 
 ## Release 1.0
@@ -148,12 +141,12 @@ repository. Only SIGNOFF PASS from it counts as signed off.
 `make signoff` runs every stage at THREADS = 14, the count that the Makefile
 pins, because placement, repair and routing repeat their results exactly only
 at a fixed count (signoff-5 and signoff-6 gave the same route). From an empty
-build folder it took 2 h 52 min in signoff-6, 3 h 20 min in signoff-7 and 3 h 39 min in signoff-8 on a
-15-core machine with 48 GB: about 20 minutes to global routing, 1 h 6 min to
-1 h 14 min of detailed routing at up to 36 GB, 10 minutes for the post-route
+build folder it took 2 h 52 min in signoff-6, 3 h 20 min in signoff-7, 3 h 39 min in signoff-8 and 3 h 47 min in signoff-9 on a
+15-core machine with 48 GB: 20 to 30 minutes to global routing, 1 h 6 min to
+1 h 14 min of detailed routing at up to 37 GB, 10 minutes for the post-route
 ECO without hold buffers and up to an hour more when its hold-buffer step
-runs (it is dropped after an hour at most, as in all three runs), 15 minutes for
-`signoff run` and about 30 for the own checks, the views and the figures. Run nothing large beside the detailed route. `make ci`
+runs (it was dropped after an hour in each of the last four runs), 15 minutes for
+`signoff run` and 30 to 40 for the own checks, the views and the figures. Run nothing large beside the detailed route. `make ci`
 builds its own flow variant, ci, which reads the slow corner alone and keeps
 the global placement made for scan stitching. Its netlist, floorplan and scan
 chains are those of the sign-off flow and its checks are the same, but its
