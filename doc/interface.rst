@@ -213,8 +213,8 @@ transmit word 0 of the block (0 to 16383). x(n) is observation sample n.
 
 If a swap has been accepted since the block's trigger, the block is stale. A
 pass on a stale block writes nothing, sets the event PASS_STALE and ends at
-once. It leaves PASS_DONE, LAG, PEAK, PASS_CYCLES, VISITED and the error sums
-as they were.
+once. It leaves PASS_DONE, LAG, PEAK, PASS_CYCLES, VISITED, STATUS [4] and
+the error sums as they were.
 
 Alignment computes, for each lag from 0 to 63,
 
