@@ -228,6 +228,19 @@ proc tx_dpd_eco_route {} {
   }
   return [lmap {line pin} $pins {set pin}]
 }
+# Clock nets keep their wires here, and the tree's nets their non-default rule (double spacing).
+# Read back from the database, those wires' pin vias on M1 and M2 are judged by that rule against
+# the rails: on signoff-9's route, 1,300 of the 1,378 markers after two passes were clock nets
+# against VDD or VSS, and no pass cleared them (runs/eco_6.rst). The rule guides new wires only,
+# and no clock net is routed here, so it comes off every net before the route.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "ECO: $ndr_nets clock nets lose their non-default rule before the route"
 if {[dict size $nets] > 0} {
   set stuck [tx_dpd_eco_route]
   if {[llength $stuck] > 0} {
