@@ -9,9 +9,9 @@ was sent and what the monitor ADC saw, a pass engine aligns the two and
 adapts the coefficients into a shadow bank, and an AHB-Lite slave on
 `fabric_clk` programs it all. The module places the block eight times.
 
-![Layout of tx_dpd, final database of signoff-9](doc/tx_dpd_layout.png)
+![Layout of tx_dpd, final database of signoff-10](doc/tx_dpd_layout.png)
 
-The picture shows the final database of signoff-9, the block of release 1.4,
+The picture shows the final database of signoff-10, the block of release 1.5,
 drawn by `make picture`: the macros in dark grey along the north edge, the
 lane groups in blue, green, purple and cyan, the broadcast copies in pink,
 the coefficient banks in orange, the pass engine in olive and the other logic
@@ -19,53 +19,69 @@ in light grey. Only flops carry a unit's colour.
 
 ## Status
 
-The design at this commit is signed off as release 1.4 below; nothing the flow reads has changed since commit 966df05. Clock gating covers both
+The design at this commit is signed off as release 1.5 below; nothing the flow reads has changed since commit f2ce186. Clock gating covers both
 domains, 246 `core_clk` gates and 8 `fabric_clk` gates, each with its test
 enable on `scan_en` (runs/gating_1.rst). The figures below come from
-signoff-9 (runs/release_1_4.rst). Figures that rest on the SRAMs' typical
+signoff-10 (runs/release_1_5.rst). Figures that rest on the SRAMs' typical
 views are estimates: every path into or out of an SRAM, the power and the
 IR drop.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput | 32 symbols per valid cycle | 32 in every bench run | signoff-9 | closed |
-| Latency | constant, at most 9 words | 5 words in every run | signoff-9 | closed |
-| Adaptation pass | at most 4,096 cycles | 1,175 cycles | signoff-9 | closed |
-| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | signoff-9 | closed |
-| Coverage | 90% lines and branches | 99.48% lines, 99.25% branches, no exclusions | signoff-9 | closed |
-| Gate simulation | bench on both netlists | 22 of 22 | signoff-9 | closed |
-| Equivalence and RTL match | final netlist against synthesis and RTL | passed (scan_en = 0) | signoff-9 | closed |
-| Clock gating and scan | gating in both domains, test enable on `scan_en`, 16 chains | 246 `core_clk` and 8 `fabric_clk` gates, all with SE on `scan_en`; chain 15 of 114 flops shifts end to end | signoff-9 | closed |
-| Placed cells | about 50,000 (estimate), at most 100,000 | 84,669 (72,030 logic) | signoff-9 | over the estimate, see runs/first_synthesis.rst |
-| Outline | 1.5:1, west and east short | 215.46 by 143.64 um | signoff-9 | frozen, goal met |
-| Utilization | 48% at the start | 50.8% routed | signoff-9 | closed |
-| Setup slack, every mode and corner | 0 ps | +30.2 ps (func, SS) | signoff-9 | closed |
-| Hold slack, every mode and corner | 0 ps | +10.2 ps (FF) | signoff-9 | closed, with the block's 10 ps margin (SRAM paths estimates) |
-| Slew limit (320 ps) | no pin over | 0 pins, worst 292.1 ps at SS | signoff-9 | closed |
-| Port registers near the mean arrival | within 50 ps | +26.2 ps at SS, +22.1 ps at TT, +20.8 ps at FF | signoff-9 | closed |
-| Clock-pin slew at TT | 60 ps | 51.8 ps | signoff-9 | closed |
-| Routing | no marker | 0 markers | signoff-9 | closed |
-| DRC | clean | 0 markers of the judged rules (258 rules run) | signoff-9 | closed |
-| LVS | clean | passed | signoff-9 | closed |
-| Power | from the workload at 1.0 GHz | 74.31 mW at TT | signoff-9 | estimate (typical SRAM views) |
-| Static IR drop | within 3% per rail, 1.5% for the block | 1.07% (7.48 mV) | signoff-9 | estimate (typical SRAM views), closed |
-| Barred cells in the final netlist | none | 0 | signoff-9 | closed |
+| Throughput | 32 symbols per valid cycle | 32 in every bench run | signoff-10 | closed |
+| Latency | constant, at most 9 words | 5 words in every run | signoff-10 | closed |
+| Adaptation pass | at most 4,096 cycles | 1,175 cycles | signoff-10 | closed |
+| Mutants | 85% of 30, 70% of 20 in control | 100%, 100% | signoff-10 | closed |
+| Coverage | 90% lines and branches | 99.48% lines, 99.25% branches, no exclusions | signoff-10 | closed |
+| Gate simulation | bench on both netlists | 22 of 22 | signoff-10 | closed |
+| Equivalence and RTL match | final netlist against synthesis and RTL | passed (scan_en = 0) | signoff-10 | closed |
+| Clock gating and scan | gating in both domains, test enable on `scan_en`, 16 chains | 246 `core_clk` and 8 `fabric_clk` gates, all with SE on `scan_en`; chain 15 of 114 flops shifts end to end | signoff-10 | closed |
+| Placed cells | about 50,000 (estimate), at most 100,000 | 84,707 (72,030 logic) | signoff-10 | over the estimate, see runs/first_synthesis.rst |
+| Outline | 1.5:1, west and east short | 215.46 by 143.64 um | signoff-10 | frozen, goal met |
+| Utilization | 48% at the start | 50.8% routed | signoff-10 | closed |
+| Setup slack, every mode and corner | 0 ps | +37.6 ps (func, SS) | signoff-10 | closed |
+| Hold slack, every mode and corner | 0 ps | +11.3 ps (FF) | signoff-10 | closed, with the block's 10 ps margin (SRAM paths estimates) |
+| Slew limit (320 ps) | no pin over | 0 pins, worst 290.5 ps at SS | signoff-10 | closed |
+| Port registers near the mean arrival | within 50 ps | +26.2 ps at SS, +22.1 ps at TT, +20.8 ps at FF | signoff-10 | closed |
+| Clock-pin slew at TT | 60 ps | 51.8 ps | signoff-10 | closed |
+| Routing | no marker | 0 markers | signoff-10 | closed |
+| DRC | clean | 0 markers of the judged rules (258 rules run) | signoff-10 | closed |
+| LVS | clean | passed | signoff-10 | closed |
+| Power | from the workload at 1.0 GHz | 74.31 mW at TT | signoff-10 | estimate (typical SRAM views) |
+| Static IR drop | within 3% per rail, 1.5% for the block | 1.07% (7.48 mV) | signoff-10 | estimate (typical SRAM views), closed |
+| Barred cells in the final netlist | none | 0 | signoff-10 | closed |
+
+## Release 1.5
+
+Release 1.5 is the final database of signoff-10 and the hand-off views that
+its `make signoff` built from it. Its RTL, constraints, placement, clock tree
+and detailed route are those of release 1.4 (signoff-9). Only the post-route
+ECO differs: its hold-buffer step, which had run into its hour in each of the
+last four runs, now takes the clock nets' non-default rule off before its
+incremental route (runs/eco_6.rst). In signoff-10 the step put in 38 hold
+buffers and routed them clean in 18 minutes, and one flavour swap followed,
+against 17 in release 1.4, so setup at SS rose from +30.2 to +37.6 ps and
+hold at FF from +10.2 to +11.3 ps. signoff-10 is `make signoff
+SIGNOFF_ARGS=--record` at commit f2ce186 on a copy of signoff-9's build
+folder: the flow stages up to the route, whose inputs had not changed, were
+up to date, and the ECO and everything after it ran again. `signoff run` read
+SIGNOFF PASS with 28 checks passed and none open, and every own check passed.
+`signoff run --release` read SIGNOFF PASS (29 checks), its record check
+passing 19 of 19 against the runs/signoff.csv that signoff-10 renewed.
+signoff-11, one `make signoff SIGNOFF_ARGS=--record` from an empty build
+folder at the same commit, rebuilt the same final database (the same DEF,
+netlist and SPEF but for its date line) in 2 h 37 min to the GDS, and its
+`signoff run` read SIGNOFF PASS with 28 checks and wrote the same
+runs/signoff.csv; the release run was made on that database. Its own checks passed up to the integration figures, which were stopped unfinished; signoff-10 printed them on the same database. The record is runs/release_1_5.rst.
 
 ## Release 1.4
 
-Release 1.4 is the final database of signoff-9 and the hand-off views that
-its `make signoff` built from it. signoff-9 is one `make signoff
-SIGNOFF_ARGS=--record` from an empty build folder at commit 825cc1a (RTL of
-c6c2246, flow of 966df05), 3 h 47 min with one detailed route. Its
-`signoff run` failed only the clocks check, on two signoff/pending rows
-that no longer had anything failing under them. With the rows taken off
-(commit 2a8e6bb, no flow input changed), `make signoff SIGNOFF_ARGS=--record`
-ran again in the same build folder: every flow stage was up to date, and
-`signoff run` read SIGNOFF PASS with 28 checks passed and none open. Every
-own check passed in both runs. `signoff run signoff/tx_dpd.toml --release` on the same database read
-SIGNOFF PASS, 29 checks passed, its record check passing its 19 items
-against runs/signoff.csv. The record is runs/release_1_4.rst, and doc/integration.rst is
-the guide for the module that places the block.
+Release 1.4 is the final database of signoff-9 (RTL of c6c2246, flow of
+966df05), one `make signoff` from an empty build folder at commit 825cc1a,
+whose sign-off passed on the second `make signoff` on the same database once
+two stale pending rows were off. Hold at FF was +10.2 ps after 17 flavour
+swaps, the ECO's hold buffers having been dropped. Release 1.5 replaces it.
+The record is runs/release_1_4.rst.
 
 ## Release 1.3
 
@@ -122,7 +138,7 @@ repository. Only SIGNOFF PASS from it counts as signed off.
 | `make test` | The test command: lock, design, bench, coverage and mutants in `signoff` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | The flow stages, in build/flow |
 | `make reroute` | Recovery only, outside `make signoff`: the routed ECO with a full detailed route, written as the variant reroute: repair of slew (the scan_en tree too), hold with a 12 ps margin at SS and FF and setup with new and resized cells on route-3's extracted wires, legalization, then every signal net's wires destroyed with its guides kept and the flow's own detailed route, fill and copy steps. It was run on route-3 at commit 91831fa (eco-5, runs/eco_5.rst) and is not part of `make signoff` or CI |
-| `make eco` | Post-route ECO on the flow's own routed database, written as the variant eco: extraction and timing in a session of their own, then, only if the worst extracted hold at FF is under 5 ps, hold buffers where the extracted wires leave less than 12 ps (at most 100, routed incrementally with the nets beside them, routed once more after DRT-1231, and dropped if their route fails, leaves a marker or takes over an hour), then threshold-voltage swaps for 10 ps of setup margin and for hold (scan flops included) where setup and the other hold slacks allow, applied without routing and timed again; it runs again only when the routed database or an ECO script changes |
+| `make eco` | Post-route ECO on the flow's own routed database, written as the variant eco: extraction and timing in a session of their own, then, only if the worst extracted hold at FF is under 5 ps, hold buffers where the extracted wires leave less than 12 ps (at most 100, routed incrementally with the nets beside them once the clock nets' non-default rule is off, routed once more after DRT-1231, and dropped if their route fails, leaves a marker or takes over an hour), then threshold-voltage swaps for 10 ps of setup margin and for hold (scan flops included) where setup and the other hold slacks allow, applied without routing and timed again; it runs again only when the routed database or an ECO script changes |
 | `make eco-route` | Recovery only, outside `make signoff` and CI: the routed ECO with an incremental route of the repaired nets and of the nets beside them, then the swaps. It ran on route-3 with the flow/eco.tcl of commit 0b2c3d3 (eco-3, runs/eco_3.rst), where its route did not finish, and `make reroute` replaces it |
 | `make signoff` | Rebuilds the design to GDS at 14 threads with one detailed route and `make eco`, runs the whole `signoff run` on the eco variant, every own check below, the views and the integration figures |
 | `make integration-figures` | Port budgets, register positions, reset bounds, hold margins, scan chains and the scan_en tree of the final database, at SS and FF, for the integration guide |
@@ -144,8 +160,9 @@ at a fixed count (signoff-5 and signoff-6 gave the same route). From an empty
 build folder it took 2 h 52 min in signoff-6, 3 h 20 min in signoff-7, 3 h 39 min in signoff-8 and 3 h 47 min in signoff-9 on a
 15-core machine with 48 GB: 20 to 30 minutes to global routing, 1 h 6 min to
 1 h 14 min of detailed routing at up to 37 GB, 10 minutes for the post-route
-ECO without hold buffers and up to an hour more when its hold-buffer step
-runs (it was dropped after an hour in each of the last four runs), 15 minutes for
+ECO without hold buffers and about 20 minutes more when its hold-buffer step
+runs (18 min in signoff-10; up to an hour, then dropped, in signoff-6 to
+signoff-9, before the clock nets' rule came off), 15 minutes for
 `signoff run` and 30 to 40 for the own checks, the views and the figures. Run nothing large beside the detailed route. `make ci`
 builds its own flow variant, ci, which reads the slow corner alone and keeps
 the global placement made for scan stitching. Its netlist, floorplan and scan
