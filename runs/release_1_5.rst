@@ -124,7 +124,7 @@ the same figures as signoff-10. Its own checks passed as far as they ran: the fl
 report (22 passed, 0 failed), the scan shift and reset simulations, their
 fault targets, the views check (24 passed, 0 failed) and the views' fault
 demonstration. The last step, ``make integration-figures``, was stopped at
-02:54 in its first corner to end the session's runs; signoff-10 printed those
+02:54 in its first corner, unfinished; signoff-10 printed those
 figures on the same database.
 
 ================================= ============ =====================================
