@@ -458,7 +458,10 @@ and to the M4 power pins of the macros. The M8 straps are 0.32 um wide, one of
 each net every 5.4 um, and each lies right over a rail of its own net, so it
 joins that rail's via stacks wherever they cross an M9 strap and stays
 0.09 um clear of the other net's stacks 0.27 um away. The M8 straps stop 1 um
-short of every macro. No power strap runs on M3 to M7, so those layers are
+short of every macro; where that end would cut a stack's M8 pad of the strap's
+own net, or stop within 60 nm of one, the strap runs on to the pad's far edge,
+so that no M8 edge is shorter than 40 nm and no pad's 40 nm tip faces a strap
+end. No power strap runs on M3 to M7, so those layers are
 left to signals, and via stacks are kept out of the pin channels. Signals use
 M1 to M7 only.
 

@@ -23,21 +23,67 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Collect the via stacks of each net, to check the spacing to the other net's straps
+# Collect the via stacks of each net, to check the spacing to the other net's straps, and each
+# net's M8 pads: the stacks' M8 enclosures and the fill that pdngen lays around them for area
 foreach net_name {VDD VSS} {
   set via_boxes($net_name) {}
+  set m8_pads($net_name) {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
         lappend via_boxes($net_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        lassign [$box getViaXY] origin_x origin_y
+        foreach via_box [$via getBoxes] {
+          if {[$via_box getTechLayer] ne "NULL" && [[$via_box getTechLayer] getName] eq "M8"} {
+            lappend m8_pads($net_name) [list [expr {[$via_box xMin] + $origin_x}] [expr {[$via_box yMin] + $origin_y}] \
+              [expr {[$via_box xMax] + $origin_x}] [expr {[$via_box yMax] + $origin_y}]]
+          }
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M8"} {
+        lappend m8_pads($net_name) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
 }
 
+# Carry a strap's end over every pad of its own net that the end cuts or comes near. A pad that
+# stood out of the end by less than 40 nm left edges shorter than M8.L.1 allows, and a pad just
+# beyond the end left a gap at its 40 nm edge under the 43 nm of M8.S.2. The reach covers the
+# widest short-edge spacing of M8 (M8.S.4, 60 nm).
+set reach [expr {round(0.06 * $dbu)}]
+proc extend_segment {x0 x1 bottom top pads reach} {
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach pad $pads {
+      lassign $pad px0 py0 px1 py1
+      if {$py0 >= $top || $py1 <= $bottom} {
+        continue
+      }
+      if {$px0 < $x0 && $px1 > $x0 - $reach} {
+        set x0 $px0
+        set moved 1
+      }
+      if {$px1 > $x1 && $px0 < $x1 + $reach} {
+        set x1 $px1
+        set moved 1
+      }
+      if {$px0 < $x1 && $px1 > $x0 && ($py0 < $bottom || $py1 > $top)} {
+        error "an M8 pad of the strap's net at $pad stands out of the strap from $bottom to $top"
+      }
+    }
+  }
+  return [list $x0 $x1]
+}
+
 set spacing [expr {round(0.04 * $dbu)}]
 set strap_count 0
 set segment_count 0
+set extended_count 0
 foreach net_name {VDD VSS} {
   set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
@@ -69,7 +115,10 @@ foreach net_name {VDD VSS} {
 
     # Refuse a segment that comes within spacing of the other net's vias
     foreach segment $segments {
-      lassign $segment x0 x1
+      lassign [extend_segment {*}$segment $bottom $top $m8_pads($net_name) $reach] x0 x1
+      if {$x0 != [lindex $segment 0] || $x1 != [lindex $segment 1]} {
+        incr extended_count
+      }
       foreach via $via_boxes($other) {
         lassign $via vx0 vy0 vx1 vy1
         if {$vx0 < $x1 + $spacing && $vx1 > $x0 - $spacing && $vy0 < $top + $spacing && $vy1 > $bottom - $spacing} {
@@ -82,7 +131,7 @@ foreach net_name {VDD VSS} {
     incr strap_count
   }
 }
-puts "Laid $strap_count M8 straps in $segment_count segments"
+puts "Laid $strap_count M8 straps in $segment_count segments, $extended_count of them carried over a pad at an end"
 
 # Thin the rail stacks
 source [file join [file dirname [info script]] grid_thin.tcl]
