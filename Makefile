@@ -281,7 +281,7 @@ skew-groups:
 # Rebuild the design to GDS, then run sign-off and the project's own checks. Every step runs even
 # when an earlier one fails, and the target fails if any did.
 OWN_CHECKS = physical-report physical-report-fault physical-report-valid-bank-fault scan-sim scan-sim-fault \
-	reset-sim reset-sim-fault
+	reset-sim reset-sim-fault metal-gaps metal-gaps-fault
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
@@ -302,3 +302,4 @@ own-checks: $(OWN_CHECKS)
 include mk/physrep.mk
 include mk/views.mk
 include mk/integration.mk
+include mk/metal.mk

@@ -46,6 +46,9 @@ collect() {
 # which must follow one another, keep their threads and the function checks take what is idle.
 launch function nice -n 10 make test THREADS="$threads"
 
+# Show the measurement of short edges and gaps on M2, M3, M8 and M9 failing on drawn faults
+launch metal_selftest make metal-gaps-selftest
+
 # Run the flow through placement in the CI variant
 launch flow make place FLOW_VARIANT="$variant" THREADS="$threads"
 collect flow
@@ -58,7 +61,7 @@ collect check_floorplan
 
 # Show the floorplan check failing on a broken copy
 launch check_floorplan_fault make check-floorplan-fault FLOW_VARIANT="$variant" THREADS=1
-collect check_floorplan_fault check_place early
+collect check_floorplan_fault check_place early metal_selftest
 
 # Collect the function checks
 collect function
