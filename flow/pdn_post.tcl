@@ -137,6 +137,37 @@ puts "Laid $strap_count M8 straps in $segment_count segments, $extended_count of
 source [file join [file dirname [info script]] grid_thin.tcl]
 thin_rail_stacks $::env(TX_DPD_STACK_STRIDE)
 
+# Lengthen each rail stack's M3 pad. The pad of VIA34 is 34 nm long and a signal may run on the
+# next M3 track 19 nm away, but an edge of 36 nm or less stands as a tip, and a tip must stay
+# 25 nm from a longer edge (M2-M3 S.2 of the design rule manual); the technology LEF's MINSIZE
+# of 37 nm says the same to the router. A 38 nm pad is a side, 18 nm from its neighbours.
+set m3 [[ord::get_db_tech] findLayer M3]
+set half_length [expr {round(0.019 * $dbu)}]
+set pad_count 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set pads {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [$box getTechVia] ne "NULL" && [[$box getTechVia] getName] eq "VIA34"} {
+        lassign [$box getViaXY] x y
+        foreach via_box [[$box getTechVia] getBoxes] {
+          if {[$via_box getTechLayer] eq $m3} {
+            lappend pads [list [expr {$x + [$via_box xMin]}] [expr {$y - $half_length}] \
+              [expr {$x + [$via_box xMax]}] [expr {$y + $half_length}]]
+          }
+        }
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach pad $pads {
+    odb::dbSBox_create $swire $m3 {*}$pad DRCFILL
+    incr pad_count
+  }
+}
+puts "Lengthened $pad_count rail-stack M3 pads to [expr {2 * $half_length / double($dbu)}] um"
+
 # Check that every supply pin reaches the block pins. The tie cells are not placed yet, so only
 # fixed cells are judged here.
 foreach net {VDD VSS} {
