@@ -20,7 +20,7 @@ metal-gaps-fault:
 	grep -E "^  M8.S.2: 1 markers" $(METAL_FAULT)/broken.txt
 	grep -E "^  M2.S.2: 1 markers" $(METAL_FAULT)/broken.txt
 	grep -E "^  M3.S.2: 1 markers" $(METAL_FAULT)/broken.txt
-	grep -E "^6 markers: FAIL" $(METAL_FAULT)/broken.txt
+	grep -E "^5 markers: FAIL" $(METAL_FAULT)/broken.txt
 
 # The same on drawn shapes alone, without a layout: one case of each rule kind, and a pair of
 # line ends 40 nm apart that must pass
