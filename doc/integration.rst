@@ -12,25 +12,25 @@ are specified in the interface specification.
 
 Every figure names the run it comes from. route-2 and route-3 are routed
 databases, and signoff-1 to signoff-4 are the sign-off runs that judged them.
-The released block is the final database of signoff-10. Its placement,
-clock tree and detailed route are those of signoff-9, which one ``make
-signoff`` built from an empty build folder with one detailed route, and it
-carries the present grid, floorplan and placement. The post-route ECO added
-38 hold buffers, routed incrementally, and made one flavour
-(threshold-voltage) swap. The grid keeps the M9 and M8 straps of route-3, but its rail stacks are thinned to
-one in three along each M9 strap. Its sign-off verdict is SIGNOFF PASS, with
-28 checks passed and none open, and signoff-11 rebuilt the same final
-database from an empty build folder (runs/release_1_5.rst). A figure marked STA comes from
+The released block is the final database of signoff-12, built from an empty
+build folder with one detailed route; it carries the present grid,
+floorplan and placement. The post-route ECO added 35 hold buffers, routed
+incrementally, and made one flavour (threshold-voltage) swap. The grid keeps
+the M9 and M8 straps of route-3, but its rail stacks are thinned to one in
+three along each M9 strap, each with an 18 by 38 nm M3 pad, and an M8 strap
+end runs on over a stack pad of its own net that it would cut. Its sign-off
+verdict is SIGNOFF PASS, with 28 checks passed and none open
+(runs/release_1_6.rst). A figure marked STA comes from
 static timing in OpenROAD with the corner's kit libraries, the extracted
-parasitics and the mode's constraints. The signoff-10 STA figures (port,
+parasitics and the mode's constraints. The signoff-12 STA figures (port,
 reset, hold margin and ``scan_en`` timing) and the register positions, scan
 chains and ``scan_en`` loads are printed by ``make integration-figures`` on
-signoff-10's final database, in the same ``make signoff``. The pin positions
-and the supply straps are read from signoff-10's abstract. The supplies, IR
+signoff-12's final database, in the same ``make signoff``. The pin positions
+and the supply straps are read from signoff-12's abstract. The supplies, IR
 drop, power, clock insertion, port register arrivals and slack come from
-signoff-10 unless marked otherwise. Power, IR drop and every path that ends at
+signoff-12 unless marked otherwise. Power, IR drop and every path that ends at
 an SRAM pin are estimates, because the SRAMs have typical views only. The
-outline read-back comes from the physical report on signoff-10's final
+outline read-back comes from the physical report on signoff-12's final
 database. The track grid is still the one read from route-2, and it is
 marked so. The outline, pins and grid are given by the rules that place them
 as well as by their positions, so that the next floorplan can be read off the
@@ -43,7 +43,7 @@ The die is 215.46 by 143.64 um (30,948.7 um2), a 1.5:1 rectangle with the
 west and east edges short. The core stands 1.08 um inside it on every edge
 and measures 213.30 by 141.48 um. Both come from the floorplan settings
 DIE_AREA and CORE_AREA, and the outline is frozen with the RTL. The physical
-report read the outline back from signoff-10's final database with no error.
+report read the outline back from signoff-12's final database with no error.
 
 Inside, the seven SRAM macros line the north edge and the 32 lanes fill the
 southern 75 um of the core (TX_DPD_LANE_SPAN), lane 0 northmost. None of this
@@ -71,7 +71,7 @@ at the core's lower edge (y = 1.08 um), lane k is centred at
    * - Edge
      - Layer
      - Pins and rule
-     - Span in signoff-10 (um)
+     - Span in signoff-12 (um)
    * - West
      - M4
      - ``sym_data[2k+1]`` at y(k) + 0.3 and ``sym_data[2k]`` at y(k) - 0.3,
@@ -105,7 +105,7 @@ The south edge is laid out from its middle at x = 107.73 um.
 
    * - Pins
      - Rule
-     - x in signoff-10 (um)
+     - x in signoff-12 (um)
    * - ``core_clk``
      - middle
      - 107.724
@@ -176,12 +176,12 @@ instances line up in a column. route-2 had 1.0 um straps every 5.4 um.
 =========== ======= ========================= ============= ==========
 Net         Straps  Centres (um)              Length (um)   Run
 =========== ======= ========================= ============= ==========
-VSS         79      x = 2.08 + 2.7k, k 0..78  141.5, 141.6  signoff-10
-VDD         79      x = 3.43 + 2.7k, k 0..78  141.5         signoff-10
+VSS         79      x = 2.08 + 2.7k, k 0..78  141.5, 141.6  signoff-12
+VDD         79      x = 3.43 + 2.7k, k 0..78  141.5         signoff-12
 =========== ======= ========================= ============= ==========
 
-The table is read from the abstract LEF of signoff-10 (make views). The straps
-are those of route-3, and below them signoff-10 keeps the via stacks of one
+The table is read from the abstract LEF of signoff-12 (make views). The straps
+are those of route-3, and below them signoff-12 keeps the via stacks of one
 rail in three along each M9 strap.
 
 Below the pins, 0.32 um M8 straps lie over the rails of their own net, and via
@@ -201,11 +201,11 @@ Figure                                          Value                Run
 =============================================== ==================== ==========
 Limit per rail                                  3% (21 mV)           specification
 Block share, design                             1.5% (10.5 mV)       design plan
-Block drop on the worse rail (estimate)         1.07% (7.48 mV)      signoff-10
-Left for the module at that drop (estimate)     1.93% (13.5 mV)      signoff-10
+Block drop on the worse rail (estimate)         1.07% (7.48 mV)      signoff-12
+Left for the module at that drop (estimate)     1.93% (13.5 mV)      signoff-12
 Block drop with route-2's grid (estimate)       1.64% (11.5 mV)      signoff-1
-Power, workload at 1.0 GHz, TT (estimate)       74.3 mW              signoff-10
-of which macros, clock, leakage (estimate)      40.9, 9.0, 1.0 mW    signoff-10
+Power, workload at 1.0 GHz, TT (estimate)       74.3 mW              signoff-12
+of which macros, clock, leakage (estimate)      40.9, 9.0, 1.0 mW    signoff-12
 =============================================== ==================== ==========
 
 In signoff-1 the register file drew 8.0 mW in the workload, and the worst
@@ -225,14 +225,14 @@ BUFx4 driving cell that the constraints put on each clock port.
 Clock, mode      Corner Regs  Registers min/mean/max   Skew  SRAM clock pins          Run
                               (ps)                     (ps)  (ps)
 ================ ====== ===== ======================== ===== ======================== ==========
-core_clk func    SS     9,902 283.6 / 311.9 / 380.1    96.6  305.3 to 320.7           signoff-10
-core_clk func    FF     9,902 168.0 / 183.3 / 226.5    58.5  180.1 to 189.7           signoff-10
-core_clk shift   SS     3,186 297.3 / 310.3 / 336.3    39.0  305.3 to 320.7           signoff-10
-core_clk shift   FF     3,186 174.7 / 183.4 / 204.1    29.3  180.1 to 189.7           signoff-10
-fabric_clk func  SS     114   144.4 / 149.7 / 154.4    10.0  none                     signoff-10
-fabric_clk func  FF     114   83.3 / 86.2 / 88.9       5.6   none                     signoff-10
-fabric_clk shift SS     17    144.4 / 145.1 / 145.6    1.2   none                     signoff-10
-fabric_clk shift FF     17    83.3 / 84.0 / 84.3       1.0   none                     signoff-10
+core_clk func    SS     9,902 283.7 / 312.1 / 380.5    96.8  305.5 to 321.1           signoff-12
+core_clk func    FF     9,902 168.0 / 183.4 / 226.7    58.7  180.3 to 190.1           signoff-12
+core_clk shift   SS     3,186 297.5 / 310.5 / 336.9    39.4  305.5 to 321.1           signoff-12
+core_clk shift   FF     3,186 174.9 / 183.6 / 204.2    29.3  180.3 to 190.1           signoff-12
+fabric_clk func  SS     114   144.4 / 149.7 / 154.4    10.0  none                     signoff-12
+fabric_clk func  FF     114   83.3 / 86.2 / 88.9       5.6   none                     signoff-12
+fabric_clk shift SS     17    144.4 / 145.1 / 145.6    1.2   none                     signoff-12
+fabric_clk shift FF     17    83.3 / 84.0 / 84.3       1.0   none                     signoff-12
 ================ ====== ===== ======================== ===== ======================== ==========
 
 In shift mode only the registers outside the clock gates are counted, because
@@ -240,17 +240,17 @@ the timer gives the others no clock edge while the gates are held open.
 
 The port budgets count from the mean register arrival inside the block, not
 from the clock pin. Balance each instance's ``core_clk`` pin as a sink with
-that insertion, 311.9 ps at SS and 183.3 ps at FF (signoff-10), against the
+that insertion, 312.1 ps at SS and 183.4 ps at FF (signoff-12), against the
 module registers that drive ``sym_data``, ``sym_valid``, ``obs_sample`` and
 ``obs_valid`` and that capture ``dac_code``, ``dac_valid`` and ``obs_phase``.
-The insertion shrinks by 128.6 ps from SS to FF, so balance at each corner
+The insertion shrinks by 128.7 ps from SS to FF, so balance at each corner
 with the block's own timing model instead of one fixed figure. Balance
 ``fabric_clk`` the same way against the host fabric, at 149.7 ps at SS and
-86.2 ps at FF (signoff-10). The two clocks are asynchronous, so they need no
+86.2 ps at FF (signoff-12). The two clocks are asynchronous, so they need no
 balance between them.
 
 Inside the block every port register lies within 50 ps of its clock's mean
-arrival (farthest +26.2 ps at SS, +22.1 ps at TT, +20.8 ps at FF, signoff-10),
+arrival (farthest +26.2 ps at SS, +22.3 ps at TT, +20.7 ps at FF, signoff-12),
 and the budgets below already include that spread. The timing models are
 written from an ideal edge at the clock port, without the driving cell, and
 their mean arrivals are listed with the views.
@@ -261,8 +261,8 @@ Port budgets
 Each functional port has an input or output delay for the module's side,
 counted from the mean register arrival of its clock. The block has the rest
 of the period less 30 ps of setup uncertainty. The setup figures are at SS and
-the hold figures at FF, both in func mode and both signoff-10 STA. The register
-positions are measured on signoff-10's database from the cell centre to the die edge that
+the hold figures at FF, both in func mode and both signoff-12 STA. The register
+positions are measured on signoff-12's database from the cell centre to the die edge that
 carries the pins.
 
 .. list-table::
@@ -279,16 +279,16 @@ carries the pins.
      - core
      - in 450, 0
      - 520
-     - +184.5
-     - +19.9
+     - +184.2
+     - +20.5
      - median 14.0 um in, 38 of 64 within 20 um, farthest 68.8 um, the
        ``sym_valid`` copies 130.1 to 157.5 um in
    * - ``dac_code``, ``dac_valid``
      - core
      - out 650, 0 at 8 fF
      - 320
-     - +76.9
-     - +34.4
+     - +75.5
+     - +33.7
      - median 6.0 um in, 149 of 256 within 10 um, farthest 84.1 um,
        ``dac_valid`` 72.7 um in
    * - ``obs_sample``, ``obs_valid``
@@ -296,20 +296,20 @@ carries the pins.
      - in 400, 0
      - 570
      - +306.4
-     - +31.2
+     - +32.0
      - median 6.1 um in, farthest 42.3 um
    * - ``obs_phase``
      - core
      - out 500, 0
      - 470
-     - +281.2
-     - +72.3
+     - +279.3
+     - +71.0
      - 56.3 to 59.0 um in
    * - AHB inputs
      - fabric
      - in 1600, 0
      - 2370
-     - +1622.9
+     - +1622.8
      - +15.7
      - nearest within 3.9 um and all 110 within 5.0 um, for the 55 of 63
        inputs that load a register
@@ -325,7 +325,7 @@ carries the pins.
      - 500, 0
      - 470
      - +200.9
-     - +20.4
+     - +21.3
      - chain ends
    * - ``scan_in[15]``, ``scan_out[15]``
      - fabric
@@ -336,26 +336,26 @@ carries the pins.
      - chain ends
 
 Every port group has positive setup and hold slack at both SS and FF
-(signoff-10 STA). The least is the hold slack of the AHB inputs at FF,
+(signoff-12 STA). The least is the hold slack of the AHB inputs at FF,
 +15.7 ps from ``ahb_hwdata[6]`` to the data input of its register
-``u_host.scratch[6]`` (signoff-10 STA). In shift mode every port has 2 ns (20%
+``u_host.scratch[6]`` (signoff-12 STA). In shift mode every port has 2 ns (20%
 of the 10 ns period) at both ends. Clock ports are driven by BUFx4 and all
 other inputs by BUFx2, and the outputs carry 8 fF on the DAC bus and 4 fF
 elsewhere. The resets have no port budget. Each is bounded to 1,000 ps from
 the pin to the first flop of its synchronizer, with no hold check, and met
 that at SS with +882.3 ps on ``core_rst_n`` and +935.2 ps on ``fabric_rst_n``
-(signoff-10 STA).
+(signoff-12 STA).
 
 The DAC bus has 350 ps left after its output clock. A code must be at its pin
 within 1000 - 650 = 350 ps of the ``core_clk`` edge at the mean arrival, or
 320 ps after the setup uncertainty, and this includes the S5 register's own
 distance from the mean. The latest code (lane 30, ``dac_code[243]``) met
-this with +76.9 ps at SS, so it reaches its pin 243.1 ps after that edge
-(signoff-10 STA). The serializer then has the remaining 650 ps of the cycle, less
+this with +75.5 ps at SS, so it reaches its pin 244.5 ps after that edge
+(signoff-12 STA). The serializer then has the remaining 650 ps of the cycle, less
 its own setup, uncertainty and wire. At FF the earliest code change meets a
-minimum output delay of 0 with +34.4 ps of hold slack (signoff-10 STA).
+minimum output delay of 0 with +33.7 ps of hold slack (signoff-12 STA).
 
-The plan puts the S0 and S5 flops next to their edges. In signoff-10's
+The plan puts the S0 and S5 flops next to their edges. In signoff-12's
 placement they spread further in (up to 68.8 um on the west and 84.1 um on
 the east edge) and still met their budgets. The six ``sym_valid`` copies and
 the ``dac_valid`` register sit deeper in the lane band, where their loads
@@ -411,28 +411,28 @@ functional operation.
 =============================== ========== ===== ================= =========== ==========
 Chains                          Clock      Flops Load at 100 MHz   Pattern out Run
 =============================== ========== ===== ================= =========== ==========
-0 to 14, except 3 and 11        core_clk   660   6.60 us           as sent     signoff-10
-3 and 11                        core_clk   661   6.61 us           inverted    signoff-10
-15                              fabric_clk 114   1.14 us           as sent     signoff-10
+0 to 14, except 3 and 11        core_clk   660   6.60 us           as sent     signoff-12
+3 and 11                        core_clk   661   6.61 us           inverted    signoff-12
+15                              fabric_clk 114   1.14 us           as sent     signoff-12
 =============================== ========== ===== ================= =========== ==========
 
 ``scan_en`` drives the SE pin of every scan flop and the test enable of every
 clock gate, 10,270 pins in all (10,016 scan flops and 254 clock gates),
-through one buffered tree of 1,051 buffers and inverters (signoff-10). The
+through one buffered tree of 1,051 buffers and inverters (signoff-12). The
 constraints hold it constant by case analysis in both modes, so sign-off never
 times it. With the case analysis released in the shift constraints,
-signoff-10 STA gives these figures:
+signoff-12 STA gives these figures:
 
 ============================================== ============= ==============
 Figure                                         SS            FF
 ============================================== ============= ==============
-Pin to the farthest SE pin, core domain        629.9 ps      332.4 ps
-Pin to the farthest SE pin, fabric domain      430.4 ps      219.7 ps
-Setup slack, 100 MHz, 2 ns input delay         +7,191.2 ps   +7,554.7 ps
-Hold slack, minimum input delay of 0           +35.7 ps      +15.0 ps
+Pin to the farthest SE pin, core domain        629.3 ps      332.1 ps
+Pin to the farthest SE pin, fabric domain      430.3 ps      219.7 ps
+Setup slack, 100 MHz, 2 ns input delay         +7,191.9 ps   +7,555.0 ps
+Hold slack, minimum input delay of 0           +36.0 ps      +15.0 ps
 ============================================== ============= ==============
 
-Change ``scan_en`` at least 789.5 ps at SS (433.1 ps at FF) before the
+Change ``scan_en`` at least 788.8 ps at SS (432.8 ps at FF) before the
 ``core_clk`` edge at the mean arrival that must capture the new value. The
 change may come up to 27.0 ps at FF (58.4 ps at SS) before the edge that
 must still capture the old value, because the SE pin with the least hold slack
@@ -453,18 +453,19 @@ uncertainty and 5% early derate.
 ============================================== ============== ================ ============
 Paths, func mode                               SS (ps)        FF (ps)          Run
 ============================================== ============== ================ ============
-Register to register, all and flops only       +27.8, +27.8   +11.3, +11.3     signoff-10 STA
-Every path                                     +27.8          +11.3            signoff-10
-From the word-valid and bank-select registers  +39.6          +15.5            signoff-10
-Symbol, observation and AHB inputs             +50.4, +96.2,  +19.9, +31.2,    signoff-10 STA
+Register to register, all and flops only       +28.3, +28.3   +11.1, +11.1     signoff-12 STA
+Every path                                     +28.3          +11.1            signoff-12
+From the word-valid and bank-select registers  +39.7          +15.6            signoff-12
+Symbol, observation and AHB inputs             +50.2, +96.1,  +20.5, +32.0,    signoff-12 STA
                                                +46.9          +15.7
 ============================================== ============== ================ ============
 
-At FF the worst register path runs from the capture register
-u_capture.tx_data[5] to a scan input of the input register
-u_input.g_group[0].current_part[5], between two flops (signoff-10 STA). The paths to the transmit SRAM pins, which missed hold
+At FF the worst register path runs from the shadow coefficient register
+u_coef_bank.g_entry[5].shadow_value[2] to a scan input of the active
+register u_coef_bank.g_entry[57].active_value[2], between two flops
+(signoff-12 STA). The paths to the transmit SRAM pins, which missed hold
 by 6.6 ps in signoff-3, have at least as much; they rest on the SRAMs' typical
-views and are estimates. Flat timing that adds more than 11.3 ps of hold
+views and are estimates. Flat timing that adds more than 11.1 ps of hold
 pessimism at FF, such as a larger hold uncertainty or early derate, shows hold
 misses inside the block. Time the block from its models, or keep the module's
 extra hold margin below that figure.
@@ -476,11 +477,11 @@ The SRAMs have typical views only, and these figures rest on them:
 
 * every path into or out of an SRAM, which uses the same typical view at SS,
   TT and FF with a derate of 0.90 and 1.10 instead of the kit's 0.95 and 1.05,
-* the power (74.3 mW at TT, 40.9 mW of it in the macros, signoff-10) and the
-  static drop (1.07%, signoff-10), which take the SRAM powers as fixed
+* the power (74.3 mW at TT, 40.9 mW of it in the macros, signoff-12) and the
+  static drop (1.07%, signoff-12), which take the SRAM powers as fixed
   figures.
 
-No port path passes through an SRAM (signoff-10 STA), so the port budgets and the
+No port path passes through an SRAM (signoff-12 STA), so the port budgets and the
 timing models' port arcs do not rest on the SRAM views. The clock arrival at
 the SRAM clock pins is kit-cell timing up to the pin. The GDS cells of the
 SRAMs are empty, because the macros have abstracts only, and the module's
@@ -490,8 +491,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into build/views from the final database
-(signoff-10's for release 1.5, the release this guide covers, signoff-9's
-for release 1.4, signoff-7's for release 1.3, signoff-6's for release 1.2,
+(signoff-12's for release 1.6, the release this guide covers, signoff-10's
+for release 1.5, signoff-9's for release 1.4, signoff-7's for release 1.3, signoff-6's for release 1.2,
 signoff-4's for release 1.1 and signoff-3's for release 1.0).
 
 ========================== ============================== ==========================================

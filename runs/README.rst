@@ -84,6 +84,13 @@ eco-6      ECO route  5     n/r     n/r     n/r        --        0         --   
 signoff-10 ECO route  5     +37.6   0       +6.8 (FF)  --        0         --           release_1_5.rst
 signoff-10 swaps      5     +37.6   0       +11.3 (FF) --        --        --           release_1_5.rst
 signoff-10 sign-off   5     +37.6   0       +11.3 (FF) --        0         11,458       release_1_5.rst
+metal-1    det. route 5     +37.5   0       +3.6 (FF)  --        0         --           metal_1.rst
+metal-1    swaps      5     +37.6   0       +11.3 (FF) --        --        --           metal_1.rst
+signoff-12 glob. rte  5     +25.7   n/r     +14.6 (FF) 0 (grt)   not run   --           release_1_6.rst
+signoff-12 det. route 5     +36.2   0       +4.6 (FF)  --        0         --           release_1_6.rst
+signoff-12 ECO route  5     +36.2   0       +7.0 (FF)  --        0         --           release_1_6.rst
+signoff-12 swaps      5     +36.2   0       +11.1 (FF) --        --        --           release_1_6.rst
+signoff-12 sign-off   5     +36.2   0       +11.1 (FF) --        0         11,458       release_1_6.rst
 ========== ========== ===== ======= ======= ========== ========= ========= ============ ===================
 
 gating-1 is the CI variant's placement of the RTL with the fabric clock
@@ -95,6 +102,11 @@ the second time after the clock-slew rows left the pending list
 (runs/release_1_4.rst). signoff-10 starts from signoff-9's route, whose
 inputs had not changed, and reruns the ECO with the clock nets' non-default
 rule taken off before its route (runs/eco_6.rst, runs/release_1_5.rst).
+metal-1 is the flow to GDS with the M8 strap-end mend alone; its route and
+ECO repeat signoff-10's, and its GDS showed the M3 gaps at the rail stacks
+(runs/metal_1.rst). signoff-12 adds the rail stacks' 38 nm M3 pads; its
+sign-off DRC column counts the deck's judged markers in the drawn windows,
+and ``make metal-gaps`` read 0 markers over the whole die.
 
 The second detailed route of route-3 and eco-5's route are timed from their
 extracted wires (the ECO's extraction session, SS and FF). eco-2's +2.5 e is the repair's own
@@ -107,5 +119,5 @@ Area at synthesis is standard-cell area without the macros. Area at
 placement is the flow's design area, cells and macros, with its utilization.
 
 runs/signoff.csv is generated: ``signoff run signoff/tx_dpd.toml --record``
-writes it from the run's main figures (run signoff-10, which renewed those of
-signoff-9), and later runs are compared with it.
+writes it from the run's main figures (run signoff-12, which renewed those of
+signoff-10), and later runs are compared with it.
