@@ -83,7 +83,10 @@ The drc check draws its windows by a seed. Beside the default draw (seed 0)
 of this run, ``signoff run --only drc`` with ``--seed 4``, whose windows hold
 the first place of release 1.5's M8.L.1 edges (window 59, x 185.5 to
 196.5 um, y 104.7 to 115.5 um), passed on this layout (3 of 3 items, 66 of
-330 windows).
+330 windows), and so did ``--seed 1``, ``--seed 2`` and ``--seed 3``. The five
+draws hold 188 of the 330 windows between them; the other 142 were judged by
+no run of the deck, and only ``make metal-gaps`` covers them, for its own
+rules.
 
 Stage times
 ~~~~~~~~~~~

@@ -45,7 +45,7 @@ IR drop.
 | Port registers near the mean arrival | within 50 ps | +26.2 ps at SS, +22.3 ps at TT, +20.7 ps at FF | signoff-12 | closed |
 | Clock-pin slew at TT | 60 ps | 51.9 ps | signoff-12 | closed |
 | Routing | no marker | 0 markers | signoff-12 | closed |
-| DRC | clean | 0 markers of the judged rules (258 rules run) in the drawn windows, with seeds 0 and 4 | signoff-12 | closed |
+| DRC | clean | 0 markers of the judged rules (258 rules run) in the drawn windows, seeds 0 to 4 (188 of 330 windows) | signoff-12 | closed |
 | Short edges and tip gaps, M2, M3, M8, M9 | no marker | 0 over the whole die (`make metal-gaps`) | signoff-12 | closed |
 | LVS | clean | passed | signoff-12 | closed |
 | Power | from the workload at 1.0 GHz | 74.32 mW at TT | signoff-12 | estimate (typical SRAM views) |
