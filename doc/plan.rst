@@ -452,18 +452,18 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Power uses followpin rails on M1 and M2 and a mesh of M8 and M9 straps, with
-the block pins on M9. The M9 straps are 1.0 um wide, one of each net every
-5.4 um. Via stacks run from each M9 strap down to every rail that it crosses
-and to the M4 power pins of the macros. The M8 straps are 0.32 um wide, one of
-each net every 5.4 um, and each lies right over a rail of its own net, so it
-joins that rail's via stacks wherever they cross an M9 strap and stays
+the block pins on M9. The M9 straps are 0.8 um wide, one of each net every
+2.7 um, 0.55 um apart. Via stacks run from each M9 strap down to one rail in
+three that it crosses, staggered from strap to strap, to every rail under an
+M8 strap, and to the M4 power pins of the macros. The M8 straps are 0.32 um wide,
+one of each net every 5.4 um, and each lies right over a rail of its own net,
+so it joins that rail's via stacks wherever they cross an M9 strap and stays
 0.09 um clear of the other net's stacks 0.27 um away. The M8 straps stop 1 um
 short of every macro; where that end would cut a stack's M8 pad of the strap's
 own net, or stop within 60 nm of one, the strap runs on to the pad's far edge,
 so that no M8 edge is shorter than 40 nm and no pad's 40 nm tip faces a strap
-end. No power strap runs on M3 to M7, so those layers are
-left to signals, and via stacks are kept out of the pin channels. Signals use
-M1 to M7 only.
+end. No power strap runs on M3 to M7, so those layers are left to signals, and
+via stacks are kept out of the pin channels. Signals use M1 to M7 only.
 
 The static drop must stay within the specification's 3% per rail, with the
 SRAMs at 3.0 mW per 256x64, 2.0 mW per 128x64 and 2.5 mW for the register file,
@@ -471,10 +471,7 @@ SRAMs at 3.0 mW per 256x64, 2.0 mW per 128x64 and 2.5 mW for the register file,
 adds to that of the module grid above it, so the block grid is designed for
 1.5% measured from its own M9 pins, about 10.5 mV of the 21 mV that 3% allows
 at the typical 0.7 V supply, and the integration notes give the measured
-figure. The first sign-off run (signoff-1) read 1.64% (11.5 mV) on the worse
-rail with straps every 5.4 um. That is within the 3% limit but above the
-block's 1.5% design figure, so the straps need to be denser or wider in the
-next grid (an estimate, since the SRAMs have typical views only).
+figure.
 
 Clock tree
 ~~~~~~~~~~
